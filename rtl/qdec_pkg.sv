@@ -49,4 +49,36 @@ package qdec_pkg;
   localparam logic [3:0]  NORM_RESET  = 4'd12;
   localparam logic [63:0] BLOCK_ID    = 64'h5144_4543_0001_0004;
 
+  // Posterior storage: qubit to bank and entry
+  function automatic int posterior_banks(int lanes);
+    return CHECK_WEIGHT * lanes;
+  endfunction
+
+  function automatic int posterior_entries(int lanes);
+    if (lanes == 4) begin
+      return 16;
+    end
+    return (QUBITS + posterior_banks(lanes) - 1) / posterior_banks(lanes);
+  endfunction
+
+  function automatic int posterior_bank(int qubit, int lanes);
+    if (lanes == 4) begin
+      if (qubit < 256) begin
+        return ((qubit / 16) + (qubit % 16)) % 16;
+      end
+      return 16 + (((qubit - 256) / 12) + ((qubit - 256) % 12)) % 12;
+    end
+    return qubit % posterior_banks(lanes);
+  endfunction
+
+  function automatic int posterior_entry(int qubit, int lanes);
+    if (lanes == 4) begin
+      if (qubit < 256) begin
+        return qubit / 16;
+      end
+      return (qubit - 256) / 12;
+    end
+    return qubit / posterior_banks(lanes);
+  endfunction
+
 endpackage
