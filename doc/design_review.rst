@@ -1,0 +1,137 @@
+=================================
+qdec design review
+=================================
+
+The plan was checked before the design work by working concrete cases through it, and checked again
+after each change to the architecture. Every fault that a case showed is kept in the following
+table with its severity, the fix or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Re-scoring the lists of the changed checks after a flip of three B qubits takes up to 80
+       evaluations of distinct generators, so 24 such flips take about 2,500 cycles against the
+       2,000-cycle round.
+       Marking generators stale and re-scoring one only when it wins lets the old top keys of
+       satisfied checks win one by one, and a weight-12 residual took 1,839 cycles for 11 flips
+       against 724 with one burst.
+     - high
+     - Stale marking is dropped. The generators of the changed checks' lists are re-scored in one
+       pipelined burst (R14), and the keys are cleared at every round. The work per round is
+       bounded as in R15. A second evaluator with copied tables was not taken, because it adds two
+       macros.
+     - testbench run +test=workload
+   * - R2
+     - The tie rule by subset size, then subset index, then generator is not what an 8-bit argmax
+       over keys computes. Four generators tied at key 24 in one round, and the two orders ended
+       with residual weights 2 and 0.
+     - medium
+     - Subset size and index break ties within one generator only. Across generators the key
+       decides, then the lower generator index.
+     - testbench run +test=ties
+   * - R3
+     - A step reads in cycle t and writes at the end of cycle t + 3, so a check 3 steps later that
+       shares a qubit reads the old value or stalls, although the schedule rule allowed it.
+     - medium
+     - Checks that share a qubit are at least D + 1 steps apart, across the wrap between iterations
+       too. Pending bits stall any closer pair.
+     - schedule builder self-test (seen to fail once on a schedule of spacing D), testbench run
+       +test=stall, testbench run +test=workload (48 cycles per iteration)
+   * - R4
+     - At L = 5 or 6 a step reads 35 or 42 posteriors from 28 single-port banks, so every step
+       conflicts. Six message memories and the schedule memory also overflow one column.
+     - high
+     - The store has 7L banks, and the schedule builder runs for every L from 3 to 6. Above L = 4
+       the message memories take a second column. A step that hits one bank twice is reported in
+       the status word.
+     - schedule builder self-test (L = 3 to 6), testbench run +test=conflict, floorplan target
+       check
+   * - R5
+     - A core reset while a correction leaves drops its last words, and the tracker misframes every
+       later packet. A link reset during a long table write leaves the parser expecting the rest,
+       so the next syndrome round is written into the table. A registered ``ingress_ready`` takes a
+       word at the first edge of a link reset.
+     - high
+     - The link side frames packets in both directions. Egress is store-and-forward and completes
+       a started packet, the rest of a cut ingress packet is dropped, and the parser and packer
+       return to a header on either reset. A cut table write clears TABLES_VALID. Ready and valid
+       are gated by the asynchronously asserted link reset.
+     - testbench run +test=resets
+   * - R6
+     - The north row of the first sketch needed 285 um of R90 macros on a 176 um core, and R90
+       turns the macros' M4 rails parallel to the M5 straps, so they lose their connection.
+     - high
+     - Every macro is unrotated (R0 or MY) with its pin edge toward its logic, and a column holds at
+       most one 84 um macro.
+     - floorplan target check
+   * - R7
+     - FIFO storage words read across the clocks were timed in an 8 ps window between the 1,176 ps
+       and 2,000 ps periods, and the recovery and removal checks of the reset inputs were
+       unconstrained.
+     - medium
+     - FIFO words and reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of one
+       core period with ``set_false_path -hold``, and are listed as crossings.
+     - signoff run --early, crossings check at the first full run
+   * - R8
+     - The size ceiling let a netlist of 150,000 cells pass, three times the planned size.
+     - medium
+     - The planned size in the limits is 66,700 cells, so the size check's ceiling of 1.5 times is
+       twice the planned 50,000. The planned size is held by choosing L at the first synthesis.
+     - first synthesis cell count
+   * - R9
+     - The cell estimate leaves out hold, repair and clock buffers, about 8,000 more at L = 4.
+     - medium
+     - L is chosen on the synthesized count without buffers and ties, and the buffers are reported
+       apart.
+     - first synthesis cell count
+   * - R10
+     - A table read longer than the egress FIFO hangs the block. Egress is store-and-forward with a
+       16-word FIFO, and a read of 17 words gives an 18-word response that never fits.
+     - high
+     - Read responses are split into packets of at most 8 data words, each with its own header.
+     - testbench run +test=config (full read of every table)
+   * - R11
+     - The fixed bank function served only one Pauli type. Checks of the other type put two qubits
+       in one bank, so their steps always conflicted.
+     - high
+     - The bank function splits A and B qubits at L = 4 and gives every check of both types 7
+       different banks. The schedule builder finds schedules for both types in the same qubit
+       numbering, and the testbench runs both table sets.
+     - schedule builder self-test, testbench run +test=other_type
+   * - R12
+     - A reset of one domain alone paired corrections with the wrong rounds. After a link reset the
+       answers of rounds still in the decoder went out as answers to the first rounds sent after
+       it.
+     - high
+     - A link reset drops the rounds in both stages. Every syndrome header carries a round tag that
+       the status word returns, error answers included.
+     - testbench run +test=resets (link reset with rounds in flight), tags checked on every answer
+   * - R13
+     - A core reset corrupted an egress packet that had already started.
+     - high
+     - The FIFO storage words are not reset, and the link side completes a started packet. The core
+       side writes nothing into the egress FIFO until the link side has finished and cleared, so
+       the minimum reset length no longer includes the completion of a packet.
+     - testbench run +test=resets (core reset with ``egress_ready`` held low in mid-packet)
+   * - R14
+     - Overlapped list reads scored the same generator several times in one burst, which made
+       bursts longer and the evaluation count depend on the pipeline.
+     - medium
+     - An issued-in-burst bitmap issues each generator at most once per burst. The evaluation count
+       is a property of the algorithm.
+     - testbench run +test=workload
+   * - R15
+     - The evaluation cap E_max stopped rounds before the 24 flips that the algorithm requires.
+     - high
+     - E_max is removed, with its status code and its directed test. Re-scoring after flip 24 is
+       skipped, and the SSF cycle bound is derived from N_max generators per flip. The reference
+       model computes N_max = 59, because a triple of three B qubits never wins, which bounds SSF at
+       1,909 cycles with the planned flip overhead.
+     - testbench run +test=workload (worst-case rounds of 10 iterations and 24 flips)

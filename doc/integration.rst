@@ -1,0 +1,156 @@
+=========================
+qdec integration notes
+=========================
+
+1 Block
+=======
+
+The qdec block is one flat hard macro on ASAP7 that uses metal layers M1 to M7 only. Its core is
+178.20 x 178.20 um. It abuts the readout aggregator and the Pauli-frame tracker on its south edge,
+takes syndrome rounds from the aggregator and sends corrections to the tracker. The processor
+carries eight instances. The ports, packets and
+registers are specified in the qdec interface datasheet.
+
+
+2 Pins
+======
+
+2.1 South edge
+--------------
+
+The stream, clock and reset pins are on the south edge on M5, at a pitch of 0.96 um. The pin order
+follows the neighbours' port lists. The readout aggregator's egress port list, from west to east,
+is ``agg_data[63:0]`` (bit 63 first), ``agg_valid``, ``agg_ready``. The Pauli-frame tracker's
+ingress port list, from west to east, is ``pft_data[63:0]`` (bit 63 first), ``pft_valid``,
+``pft_ready``. Each of the block's pins takes the position of the neighbour's pin that it connects
+to, so every net runs straight across the abutment. The resulting order is given in the following
+table, from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Position
+     - Block pin
+     - Neighbour pin
+   * - 0 to 63
+     - ``ingress_data[63]`` to ``ingress_data[0]``
+     - ``agg_data[63]`` to ``agg_data[0]``
+   * - 64
+     - ``ingress_valid``
+     - ``agg_valid``
+   * - 65
+     - ``ingress_ready``
+     - ``agg_ready``
+   * - 66
+     - ``core_clk``
+     - chip clock
+   * - 67
+     - ``core_rst_n``
+     - chip reset
+   * - 68
+     - ``link_clk``
+     - link clock, shared with both neighbours
+   * - 69
+     - ``link_rst_n``
+     - link reset, shared with both neighbours
+   * - 70 to 133
+     - ``egress_data[63]`` to ``egress_data[0]``
+     - ``pft_data[63]`` to ``pft_data[0]``
+   * - 134
+     - ``egress_valid``
+     - ``pft_valid``
+   * - 135
+     - ``egress_ready``
+     - ``pft_ready``
+
+The ingress pins lie in the west half and the egress pins in the east half. The 136 pins span about
+131 um between the two macro columns.
+
+2.2 West edge
+-------------
+
+The test pins are on the west edge on M6, at a pitch of 1.28 um, from south to north in this order:
+``test_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 15. They are on M6
+because the macro column along the west edge blocks M1 to M4 there. In function the chip ties
+``test_mode`` and ``scan_en`` low. The 16 scan chains shift at 100 MHz. Each stays in one clock
+domain, and two of them (planned) are in the link domain and shift on ``link_clk``.
+
+
+3 Clocks and port timing
+========================
+
+``core_clk`` runs at 850 MHz (1.176 ns) and ``link_clk`` at 500 MHz (2.0 ns). The two are
+asynchronous, and the block synchronizes every signal between them. ``link_clk`` is the clock of
+both stream interfaces and reaches the block at the boundary without division or a phase shift.
+
+The block's port budgets assume an input delay of at most 900 ps and an output delay of at most
+800 ps against ``link_clk``, counted from the mean clock arrival at the block's registers. The
+aggregator's clock-to-output and the wire to an ingress pin must therefore stay within 900 ps, and
+the tracker's setup and the wire from an egress pin within 800 ps, with the link clock tree
+balanced between the three blocks. Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and
+outputs with a 5 fF load.
+
+
+4 Resets
+========
+
+``core_rst_n`` and ``link_rst_n`` are active low and asserted asynchronously. Each is synchronized
+inside the block. Each reset must be held low for at least 32 ns, alone or together with the other,
+and both clocks must run while either is low. ``link_rst_n`` is the reset that the aggregator and
+the tracker share, because after it every side of the link restarts at a packet header. A core reset
+alone keeps the link framing intact. After a core reset the host sets TABLES_VALID again, and the
+tables need no reload.
+
+
+5 Power
+=======
+
+The supply pins are the block's vertical M7 straps, VDD and VSS, 0.576 um wide, one pair every
+8.64 um across the full core height. The chip feeds the grid on M7. The block's grid below them
+uses M1 and M2 rails, M5 straps at 2.16 um and M6 straps at 4.32 um.
+
+The static IR drop inside the block is at most 3% of the 0.7 V supply per rail (21 mV), counted from
+the M7 pins, with 10.8 mW of macro power. The drops of the two levels add, so the chip's drop down to
+the M7 pins comes on top of the block's 3% and must be budgeted at chip level.
+
+
+6 Metal stack
+=============
+
+The block uses M1 to M7 only. The chip omits M8 and M9, and the block's seven-layer set-up removes
+M8, V7, V8 and M9 (GDS layers 80, 75, 85 and 90) from the kit's technology LEF and extraction rules
+at build time and changes nothing else. The routed GDS holds no shape on those layers, and the
+kit's decks apply unchanged. Chip integration uses the same set-up, so that the block's abstract and
+the chip's technology agree.
+
+
+7 Hand-off views
+================
+
+The Makefile builds the views of the following table from a clean checkout and the installed tools.
+None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - routed layout, layers up to M7, streamed with the platform's layer map
+   * - LEF
+     - abstract on the seven-layer technology, with the pins of section 2, the M7 supply pins and
+       obstructions on M1 to M7
+   * - Liberty
+     - timing model at SS, TT and FF, each written in a session with only that corner loaded and
+       from constraints without a driving cell on the clock ports
+   * - netlist
+     - final Verilog netlist with scan
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints of the functional and the scan shift mode, in ps and fF
+
+The seven-layer set-up script is handed over with the views, so that the chip builds the same
+technology files from its own installed kit.

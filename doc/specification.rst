@@ -1,0 +1,901 @@
+================================
+qdec decoder block specification
+================================
+
+1 Design
+========
+
+The qdec block decodes one Pauli type of one [[400,16,6]] hypergraph-product code block. A round
+takes a 192-bit syndrome from the ingress stream and returns a status word and a 400-bit correction
+on the egress stream. The decoder runs layered normalized min-sum belief propagation (BP) for at
+most 10 iterations. If the residual syndrome is not zero after BP, small-set-flip (SSF)
+post-processing flips at most 24 small subsets of generators of the other Pauli type. Every code
+table is loaded through the ingress stream, so the same hardware decodes either Pauli type.
+
+The block is one flat level named ``qdec`` on ASAP7, with metal layers M1 to M7 only. The core logic
+runs on ``core_clk`` and the two 64-bit streams on ``link_clk``, which is asynchronous to it. Its
+main figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - Core clock
+     - ``core_clk``, 1.176 ns (850 MHz)
+   * - Link clock
+     - ``link_clk``, 2.0 ns (500 MHz), asynchronous to ``core_clk``
+   * - Round interval
+     - at most 2,000 core cycles (2.352 us) between accepted syndrome rounds
+   * - Lanes
+     - L = 4 check-node lanes (parameter ``LANES``, accepted from 3 to 6)
+   * - Size
+     - about 50,000 standard cells without buffers and ties, and 10 SRAM macros
+   * - Core outline
+     - 178.20 x 178.20 um at 46% starting utilization
+   * - Metal stack
+     - M1 to M7, supply pins on M7
+   * - Test
+     - full scan in 16 chains, shifted at 100 MHz
+
+The processor carries eight instances and is sized for a syndrome round of 2.5 us, which is 2,125
+core cycles. The 2,000-cycle interval therefore leaves 125 cycles (about 6%) of every syndrome
+round unused. The figures in this document are for L = 4 unless stated otherwise.
+
+
+2 Code
+======
+
+2.1 Classical code and qubits
+-----------------------------
+
+The classical code is a (3,4)-regular [16,4,6] code. Its check matrix H has 12 rows and 16 columns,
+full rank 12, three ones in every column and four in every row. H is found by a seeded search in
+the reference model, which takes the first candidate of seed 0. Its rows c = 0 to 11 are given
+below, with column u = 0 on the left::
+
+   c =  0   0110000000011000        c =  6   0000011100001000
+   c =  1   1001000001000010        c =  7   0000010010100001
+   c =  2   0001100000100100        c =  8   1000001000000101
+   c =  3   0100001110000000        c =  9   1011000001000000
+   c =  4   0010000010000101        c = 10   0000100001110000
+   c =  5   0100100100000010        c = 11   0000010000011010
+
+The nonzero words of its kernel have weights 6, 6, 8 (ten words), 10, 10 and 16, so the distance is
+6. The search only takes matrices whose columns fall into four classes (v mod 4) in which the
+supports of the four columns are disjoint and cover every row once. Section 7.2 gives the reason.
+
+The product code has 400 qubits in two blocks. Qubits are numbered as in the following table, and
+this numbering is the same for both Pauli types.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Block
+     - Coordinates
+     - Qubit index q
+     - Range
+   * - A(u, v)
+     - u, v in 0..15
+     - 16u + v
+     - 0 to 255
+   * - B(c, d)
+     - c, d in 0..11
+     - 256 + 12c + d
+     - 256 to 399
+
+2.2 Checks and generators
+-------------------------
+
+Checks and generators are defined in the following table. An instance decoding type X uses the
+first two rows. An instance decoding the other type (type Z) swaps the roles, so its checks are the
+type X generators and its generators are the type X checks, under the indices given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Type X role
+     - Element
+     - Index
+     - Qubits
+   * - check
+     - (c, v)
+     - k = 16c + v
+     - A(u, v) for H[c][u] = 1 (four), B(c, d) for H[d][v] = 1 (three)
+   * - generator
+     - (u, d)
+     - g = 12u + d
+     - A(u, v) for H[d][v] = 1 (four), B(c, d) for H[c][u] = 1 (three)
+
+For type Z, check (u, d) has index k = 12u + d and generator (c, v) has index g = 16c + v. Every
+check and every generator has weight 7. A check and a generator of the other type share either no
+qubit or exactly two, every generator meets 12 checks, and every check meets 12 generators. The two
+Pauli types have separate table sets, and both decode on the same posterior storage (section 7).
+
+
+3 Decoding algorithm
+====================
+
+This section defines the decoder bit for bit. The reference model and the RTL give the same egress
+packet for every round.
+
+3.1 Number formats and registers
+--------------------------------
+
+Posteriors P are 7-bit two's complement values that saturate to [-63, +63]. Check-to-qubit messages
+R are 6-bit two's complement values in [-31, +31]. The sign function is sgn(x) = 1 for x < 0 and 0
+otherwise, so zero counts as positive, and sat7(x) clamps x to [-63, +63]. Two control registers set
+the decoder: PRIOR (6 bits, the prior magnitude) and NORM (4 bits, the normalization factor
+NORM/16). Their reset values are 20 and 12. With these values the 7-bit posteriors saturate and the
+messages outweigh the prior, and the reference model decodes a random error of weight 8 without a
+logical error in only 33% of the trials. With PRIOR = 8 and NORM = 10 it does so in 85%, so the
+host writes these values before it sets TABLES_VALID, as the test configurations do.
+
+3.2 Belief propagation
+----------------------
+
+At the start of a round every posterior is set to P[q] = +PRIOR and every message to R = 0. Every R
+reads as zero in the first iteration of a round, whatever the message memory holds from an earlier
+round or from before a reset.
+
+An iteration has STEPS = 192/L = 48 steps. In step t (0 to 47), lane l processes the check
+``lane_table[l][t]``, and its slots j = 0 to 6 address the posteriors at the storage addresses
+``schedule[t]`` gives for lane l. The result is defined as the strictly sequential processing of
+the checks in order of t, and of l within a step. The hardware overlaps the steps and stalls on
+pending posteriors (section 7.3), so every schedule without a bank conflict gives this result.
+
+A check c with syndrome bit s_c and slot posteriors P_j and messages R_j is updated as follows::
+
+   Q_j       = sat7(P_j - R_j)                               for j = 0..6
+   m_j       = |Q_j|                                         (0..63)
+   min1      = min over j of m_j
+   idx1      = lowest j with m_j = min1
+   min2      = min over j != idx1 of m_j
+   S         = s_c XOR (XOR over j of sgn(Q_j))
+   mag_j     = min2 if j = idx1, else min1
+   n_j       = min(31, (mag_j * NORM) >> 4)
+   R_j(new)  = -n_j if (S XOR sgn(Q_j)) = 1, else +n_j
+   P_j(new)  = sat7(Q_j + R_j(new))
+   changed_j = (sgn(P_j(new)) != sgn(P_j(old)))
+   parity_ok = (s_c == XOR over j of sgn(P_j(new)))
+
+3.3 Early stop, final pass and hard decision
+--------------------------------------------
+
+After iteration k (1 to 10), BP stops if no update of iteration k set any changed_j and every check
+of iteration k had parity_ok. The iteration count of the round is then k. Otherwise BP runs all 10
+iterations. The hardware starts the next iteration's steps before the decision is known and cancels
+their writes when it stops.
+
+A final parity pass always follows. It computes the residual syndrome of every check from the final
+posteriors, residual[c] = s_c XOR (XOR of sgn(P_q) over the check's 7 qubits). The hard decision is
+h[q] = sgn(P[q]) for every qubit.
+
+3.4 Small-set flip
+------------------
+
+SSF is skipped when the residual syndrome is zero or when the round is not decoded (tables not
+valid). Otherwise it starts with the correction x = h, the syndrome sigma = residual, and K[g] = 0
+and B[g] = 0 for every generator g.
+
+The subsets of a generator's seven qubit slots are numbered s = 0 to 62. The singles {i} come first
+(s = 0 to 6), then the pairs (i < k) in lexicographic order (s = 7 to 27), then the triples
+(i < k < m) in lexicographic order (s = 28 to 62). F_s is the 7-bit mask of subset s and size_s its
+size (1 to 3).
+
+An evaluation of generator g reads its 16 slots, each with a check index chk_j and a 7-bit qubit
+mask msk_j, and computes its best subset::
+
+   sig_j   = sigma[chk_j] if chk_j < 192, else 0                  for j = 0..15
+   p_j     = parity(msk_j AND F_s)
+   gain_s  = sum over j of p_j * (+1 if sig_j = 1, else -1)        for s = 0..62
+   key_s   = gain_s * (6 / size_s)                                  (x6, x3, x2; 8-bit signed)
+   B[g]    = lowest s with the largest key_s
+   K[g]    = key of B[g]
+
+The key is exact in 8 bits, because the magnitude of gain_s is at most 16. The seed evaluates every
+generator g = 0 to 191. The flip loop then runs for f = 1 to 24:
+
+1. g* is the generator with the largest K[g], the lowest index among equal keys. If K[g*] <= 0,
+   SSF stops with reason NO_KEY.
+2. With F = F_B[g*], every qubit slot i in F with q = genqubits[g*][i] < 400 is flipped in x.
+   Every slot j of g* with parity(msk_j AND F) = 1 and chk_j < 192 flips sigma[chk_j]. These are
+   the changed checks.
+3. The flip count becomes f. If sigma is zero, SSF stops with reason SSF_ZERO. If f = 24, it stops
+   with reason FLIP_LIMIT.
+4. Otherwise every distinct generator listed (index < 192) in the check-to-generator lists of the
+   changed checks is evaluated again with the new sigma, each at most once per flip. This set is
+   one burst.
+
+Ties within a generator go to the lower subset index, which puts smaller subsets first. Ties across
+generators compare keys only and go to the lower generator index. A burst is evaluated completely
+before the next argmax, so no evaluation reads a syndrome bit that is being changed, and the order
+of evaluations within a burst is free. The number of evaluations of a round (192 plus the sizes of
+its bursts) is a property of the algorithm, and the reference model reports it.
+
+3.5 Stop reasons
+----------------
+
+Every decoded round ends with one of the stop reasons in the following table, which the status word
+reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Code
+     - Name
+     - Condition
+   * - 0
+     - BP_ZERO
+     - residual syndrome zero after BP, SSF skipped
+   * - 1
+     - SSF_ZERO
+     - sigma became zero after a flip
+   * - 2
+     - NO_KEY
+     - no generator has a positive key
+   * - 3
+     - FLIP_LIMIT
+     - 24 flips done with sigma still nonzero
+
+
+4 Round pipeline and cycle budget
+=================================
+
+A round passes through two stages that work on different rounds at once. The ``bp_stage`` decodes
+round n+1 while the ``ssf_stage`` post-processes round n. The ``round_handoff`` register between
+them holds the hard decision, the residual syndrome, the tag and the BP status. The ``link_unit``
+parses ingress packets into rounds and packs results into egress packets.
+
+BP takes one step per cycle, so an iteration takes 48 cycles and the worst case is 10 x 48 + 48 =
+528 cycles with the final pass, plus the fill and drain of its pipeline (schedule read, then
+posterior read to write in D = 3 cycles). The shipped schedules run without a stall.
+
+SSF issues one evaluation per cycle. Its worst case is bounded by::
+
+   SSF cycles <= 192 + 24 x W + 23 x N_max
+
+The seed issues 192 evaluations. W is the overhead of one flip, counted from the last issue of a
+burst (or of the seed) to the first issue of the next burst (or to the end of the round). It
+contains the 8-cycle evaluation path (section 8) and the argmax, flip and list reads, which are
+planned at 7 cycles, so W = 15 is planned. N_max is the largest burst that a flip of this code
+can cause, which the reference model computes as 59 distinct generators for both Pauli types. Only
+singles, pairs of one A and one B qubit, and triples with both A and B qubits can win the argmax.
+A pair or triple within one block has a key no larger than its best single's, and the single wins
+the tie. The bursts after a winning flip hold 30 or 32 generators for a single, 47 for a pair and
+53 or 59 for a triple. A triple of three B qubits would reach 80 but never wins. At most 23 flips
+are followed by a burst, because re-scoring after flip 24 is skipped, so a round evaluates at most
+192 + 23 x 59 = 1,549 generators. The budget is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Core cycles
+     - Derivation
+   * - BP stage, worst case
+     - about 535
+     - 528 plus pipeline fill and drain
+   * - SSF seed
+     - 192
+     - one evaluation of every generator
+   * - SSF flips
+     - 360
+     - 24 x W, W = 15
+   * - SSF bursts
+     - 1,357
+     - 23 x N_max, N_max = 59
+   * - SSF stage, worst case
+     - 1,909
+     - sum of the three rows above
+   * - Round interval limit
+     - 2,000
+     - 2.352 us at 850 MHz
+
+The interval between accepted rounds is set by the slower stage, which is SSF in a worst-case round,
+plus a few cycles to take the hand-off register and give the result to the packer. The SSF bound
+stays below 2,000 cycles as long as 24 x W + 23 x N_max stays below about 1,800, which is W <= 18
+for N_max = 59. The testbench measures the interval on the sustained workload with the egress
+always ready and prints it as ``FIGURE round_cycles N``. That workload has 30 type X rounds, of
+which 17 end in BP, 8 run 10 iterations and 24 flips, and 5 end with NO_KEY or SSF_ZERO. Its
+largest round takes 938 evaluations, so the measured interval stays well below the bound of 1,549
+evaluations, which rests on the analysis above. The link carries 4 ingress and 8 egress
+words per round, about 1% of its capacity at this interval.
+
+
+5 Units and estimated sizes
+===========================
+
+The top level instantiates the units in the following table. The cell counts are estimates without
+buffers and ties, and the first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - ``reset_sync`` (x2)
+     - reset synchronizer of each domain
+     - 10
+   * - ``link_unit``
+     - two asynchronous FIFOs of 16 x 64 bits with their framers, ``packet_parser``,
+       ``egress_packer``, ``config_engine`` with the control registers
+     - 6,500
+   * - ``bp_stage``
+     - ``bp_control``, iteration and step control, schedule read, hazard stall, early stop
+     - 1,500
+   * -
+     - four ``check_lane`` units (Q = P - R, min1 and min2, signs, normalized R, new P)
+     - 7,200
+   * -
+     - ``posterior_store``, 28 banks of 16 x 7 bits with pending bits, read and write crossbars,
+       and the 192 syndrome bits
+     - 13,000
+   * - ``round_handoff``
+     - hand-off register of about 600 bits behind a clock gate
+     - 700
+   * - ``ssf_stage``
+     - ``candidate_evaluator``, 63 subset keys of one generator per cycle
+     - 8,000
+   * -
+     - ``score_argmax``, 192 keys of 8 bits in flip-flops and a pipelined maximum
+     - 5,500
+   * -
+     - ``flip_sequencer``, correction, syndrome, issued-in-burst bitmap, flip loop
+     - 6,000
+   * - total
+     -
+     - about 48,400
+
+The memory wrappers (``sram_*``), ``clock_gate`` and ``sync_cell`` hold the macros, the ICG cells
+and the synchronizers. The lane count L is the sizing parameter. It sets the number of lanes, banks
+and message memories, and it stays at 4 unless the first synthesis count moves far from 50,000.
+
+
+6 Memories
+==========
+
+Ten macros from the ASAP7 platform hold the tables and messages at L = 4, as listed in the following
+table. Each sits behind a wrapper in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 40 8 14
+
+   * - Macro
+     - Words x bits
+     - Role (words used)
+     - Count
+     - Size (um)
+   * - ``fakeregfile_64x64``
+     - 64 x 64, 1R1W
+     - messages R of one lane (7 x 6 bits), check index (8 bits) and an epoch bit (48)
+     - 4
+     - 8.36 x 28.0
+   * - ``fakeram7_64x256``
+     - 64 x 256, 1 port
+     - schedule, 7 storage addresses of 9 bits per lane (48)
+     - 1
+     - 33.25 x 46.8
+   * - ``fakeram_256x128``
+     - 256 x 128, 1 port
+     - generator check lists, 16 x 8 bits (192)
+     - 1
+     - 16.72 x 84.0
+   * - ``fakeram_256x128``
+     - 256 x 128, 1 port
+     - generator qubit masks, 16 x 7 bits (192)
+     - 1
+     - 16.72 x 84.0
+   * - ``fakeram_256x128``
+     - 256 x 128, 1 port
+     - check-to-generator lists, 16 x 8 bits (192)
+     - 1
+     - 16.72 x 84.0
+   * - ``fakeram_256x64``
+     - 256 x 64, 1 port
+     - generator qubits, 7 x 9 bits (192)
+     - 1
+     - 16.72 x 42.0
+   * - ``fakeram7_256x32``
+     - 256 x 32, 1 port
+     - scores, best subset and key of each generator (192)
+     - 1
+     - 8.36 x 42.0
+
+The macros cover 7,759 um2. The message memories belong to ``bp_stage`` with the schedule, and the
+other five macros to ``ssf_stage``. The argmax keeps its own copy of the keys in flip-flops, so the
+score macro is read only for the best subset of the winner.
+
+The platform ships only typical views of these macros. Their timing carries a 10% derate at every
+corner, and every timing and power figure that rests on them is an estimate. The kit's simulation
+models are not used. The model of ``fakeram7_64x256`` is an empty stub, the register file's model
+has ports that differ from its LEF, and the SRAM model ORs a write into the old word. Each macro has
+its own behavioural model with the kit's pin names. A read is synchronous (``rd_out`` takes the
+addressed word at the clock edge when ``ce_in`` is high and holds otherwise), and a write cycle
+returns the old word. The register file writes under its bit mask, and a read of the word being
+written returns the old word. The design uses a read port's output only in the cycle after the read.
+The macro clock-to-output is 218 ps, or 240 ps with the derate, and setup and hold are 50 ps.
+
+
+7 Posterior store and schedule
+==============================
+
+7.1 Banks and storage addresses
+-------------------------------
+
+The 400 posteriors are held in flip-flops in 7L = 28 banks of 16 entries, and each bank has one read
+and one write port. A posterior's storage address has 9 bits, {bank[4:0], entry[3:0]}, that is 16 x
+bank + entry. The bank function in the following table places the A qubits in banks 0 to 15 and the
+B qubits in banks 16 to 27. It is a constant function in the RTL package, so the correction leaves
+in qubit order through fixed wiring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Qubit
+     - Bank
+     - Entry
+   * - A(u, v)
+     - (u + v) mod 16
+     - u
+   * - B(c, d)
+     - 16 + ((c + d) mod 12)
+     - c
+
+The four A qubits of a type X check (c, v) differ in u, and its three B qubits differ in d, so every
+check has its seven qubits in seven different banks. The same holds for a type Z check (u, d), whose
+A qubits differ in v and whose B qubits differ in c. For lane counts other than 4, the bank is
+q mod 7L and the entry q div 7L.
+
+7.2 Schedule rules
+------------------
+
+The schedule builder in the reference model chooses which checks share a step and in which order.
+A schedule is conflict-free when it meets these rules:
+
+1. Every check appears exactly once per iteration.
+2. The 28 slots of every step address 28 different banks.
+3. Two checks that share a qubit are at least D + 1 = 4 steps apart, counted cyclically over the 48
+   steps, so the wrap from one iteration into the next obeys the rule too.
+
+Each row of H meets every column class once, so for a row c and a class g the four type X checks
+(c, v) with v mod 4 = g hit all 16 A banks and all 12 B banks. These 48 groups are conflict-free
+steps by construction. A (3,4)-regular H without the column classes has no conflict-free step at all
+with this bank function, which is why the search is restricted. Only 52 groups of four checks cover
+the 28 banks, and the builder's exact cover takes the 48 above. It finds the steps of both Pauli
+types in the same qubit numbering and orders them for rule 3. Both shipped schedules keep sharing
+checks at least 4 steps apart and run without a stall. The builder's self-test rejects a schedule
+of spacing D (88 sharing pairs at distance 3) and a schedule with two checks swapped between two
+steps (two doubled banks). A step that addresses one bank twice is a configuration error. Since every step of a valid
+schedule reads every bank once, a bank doubled in one step is missing in another, and a faulty
+schedule has at least two faulty steps. Status bit 6 reports the error, and the correction and the
+other status fields of such a round are not defined.
+
+7.3 Pipeline and pending bits
+-----------------------------
+
+A step reads its 28 posteriors in cycle t and writes them back at the end of cycle t + 3 (D = 3), so
+a read from cycle t + 4 on sees the new value. Every entry has a pending bit, set when a step reads
+it and cleared when that step's write lands. A step that reads a pending entry stalls, with all its
+lanes, until the bit clears. A schedule with the spacing of rule 3 never stalls, and one with
+sharing checks only D steps apart stalls but decodes the same result.
+
+
+8 Candidate evaluation path
+===========================
+
+The path from a generator's table read to its new key in the score table takes at most 8 cycles.
+The evaluator accepts one generator per cycle, and its stages are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - issue
+     - generator index to the check-list and mask macros
+   * - read
+     - macro read (data 240 ps after the clock), 16 check indices and 16 masks registered
+   * - gather
+     - the 16 syndrome bits of the slots from the 192-bit sigma
+   * - gains
+     - parities of each mask with the 63 subset masks, and 63 signed sums of 16 terms
+   * - keys
+     - best gain within groups of up to four subsets of one size, scaled to a key (x6, x3, x2)
+   * - merge
+     - maximum over the groups, first stage
+   * - write
+     - maximum, second stage, key to the argmax flip-flops and best subset to the score macro
+
+Within one subset size the key order is the gain order, so a group needs only its best gain, and
+the lowest subset index wins among equal keys at every stage.
+
+A burst's generators come from the check-to-generator lists of the changed checks. Their reads
+overlap the issue, and an issued-in-burst bitmap stops a generator from being issued twice in one
+burst. The bitmap is cleared at the start of every burst.
+
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks and modes
+--------------------
+
+The block has two clocks, two resets and two static test inputs, set in the two modes of the
+following table. Hold uncertainty is 8 ps for both clocks in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Signal
+     - Kind
+     - Functional (func)
+     - Scan shift (shift)
+   * - ``core_clk``
+     - clock
+     - 1.176 ns, setup uncertainty 35 ps
+     - 10 ns
+   * - ``link_clk``
+     - clock, asynchronous to ``core_clk``
+     - 2.0 ns, setup uncertainty 60 ps
+     - 10 ns
+   * - ``core_rst_n``, ``link_rst_n``
+     - active low, asynchronous assertion, synchronized in own domain
+     - pulses of at least 32 ns
+     - held high
+   * - ``test_mode``
+     - static
+     - 0
+     - 1
+   * - ``scan_en``
+     - static
+     - 0
+     - 1
+
+Each clock has one tree, and the macros' clock pins hang on the register tree of their domain, so
+macros and flip-flops see the same insertion delay.
+
+9.2 Resets
+----------
+
+Each reset input drives a ``reset_sync`` in its own domain. Its two flip-flops assert the domain's
+reset at once and release it on the second rising clock edge after the input rises. They are the
+only flip-flops with an asynchronous reset and are not on a scan chain. In test mode the
+synchronizer is bypassed and the reset comes from the pin. Every other flip-flop resets
+synchronously from its domain's synchronized reset, because the ASAP7 scan flip-flops have no reset
+pin. The FIFO storage words are not reset. Both clocks must run while either reset is asserted.
+
+Each domain's synchronized reset reaches the other domain through a ``sync_cell``, as
+``core_active`` in the link domain and ``link_active`` in the core domain. While ``link_active`` is
+low, the core side holds ``flush``, which returns BP, the hand-off register, SSF, the parser and the
+packer to idle. What a reset of each domain clears and keeps at the ports is specified in the qdec interface datasheet, section 7.
+
+9.3 Crossings
+-------------
+
+Only the signals in the following table cross between the clocks. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period (1,176 ps) with ``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ingress FIFO write pointer (Gray)
+     - link to core
+     - ``sync_cell``, 2 flip-flops
+   * - ingress FIFO read pointer (Gray)
+     - core to link
+     - ``sync_cell``, 2 flip-flops
+   * - ingress FIFO storage words
+     - link to core
+     - read after the write pointer
+   * - egress FIFO write pointer (Gray)
+     - core to link
+     - ``sync_cell``, 2 flip-flops
+   * - egress FIFO read pointer (Gray)
+     - link to core
+     - ``sync_cell``, 2 flip-flops
+   * - egress FIFO storage words
+     - core to link
+     - read after the write pointer
+   * - ``core_active``
+     - core to link
+     - ``sync_cell``, 2 flip-flops
+   * - ``link_active``, ``egress_open``
+     - link to core
+     - ``sync_cell``, 2 flip-flops
+   * - ``core_rst_n``, ``link_rst_n``
+     - pin to own domain
+     - ``reset_sync``
+
+One core period is enough for a storage word. The reader uses a word only after the write pointer
+that covers it has passed two synchronizer flip-flops, which is at least one full period of the
+reading clock after the word was launched, and the word arrives within 1,176 ps of its launch. The
+same bound keeps the bits of a Gray pointer within one core period of each other. That is no longer
+than the time between two changes of a pointer (one period of its own clock, 1.176 ns or 2.0 ns),
+so a synchronizer sees at most one bit in transition.
+A hold check between unrelated clocks has no meaning, so it is removed. Clock groups and full false
+paths are not used, because they would drop the maximum-delay bound as well.
+
+9.4 Minimum reset length
+------------------------
+
+A reset must last until the other domain has seen it and acted on it. The chains in the following
+table set the length. Each counts the crossing bound, up to one clock period until the first
+synchronizer flip-flop captures, one more period for the second, and one period for the action.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Chain
+     - Count
+     - Worst case
+   * - core reset seen by the link side, which clears the ingress write pointer, holds
+       ``ingress_ready`` low and closes ``egress_open``
+     - 1.176 + 3 x 2.0 ns
+     - 7.18 ns
+   * - cleared ingress write pointer back at the core side before it leaves reset
+     - 7.18 + 1.176 ns
+     - 8.35 ns
+   * - link reset seen by the core side, which clears the ingress read pointer, parser, egress write
+       pointer and packer and flushes BP, hand-off and SSF
+     - 1.176 + 3 x 1.176 ns
+     - 4.70 ns
+   * - cleared egress write pointer back at the link side
+     - 4.70 + 1.176 ns
+     - 5.88 ns
+   * - own domain, synchronous reset of every flip-flop
+     - at least 2 own edges held by ``reset_sync``
+     - none
+
+The longest chain is 8.35 ns, about 4.2 link cycles. The minimum length of each reset, alone or
+together with the other, is specified as 32 ns (16 link cycles, 27 core cycles), almost four times
+that chain. The completion of an egress packet that a core reset meets is not part of the length.
+The link side finishes the packet on its own. The core side writes into the egress FIFO only while
+it sees ``egress_open``, which the link side raises once it has finished a started packet, cleared
+its side of the FIFO and seen the core out of reset. The core-side synchronizer of ``egress_open``
+resets to 0, so no egress write follows a core reset before the link side has opened the FIFO
+again.
+
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is near-square at a starting utilization of 46% (macros and standard cells over the
+core). The standard cells are estimated at 6,800 um2, from about 10,500 scan flip-flops of 0.365 um2
+and 39,500 other cells of 0.075 um2 on average. With 7,759 um2 of macros the core needs 14,560 /
+0.46 = 31,650 um2, or 177.9 um on a side. Rounded to 660 rows of 0.27 um and 3,300 sites of
+0.054 um, the core is 178.20 x 178.20 um (31,755 um2, 45.8%). The outline is fixed at RTL freeze
+from the cell area of the synthesized netlist.
+
+10.2 Macro placement
+--------------------
+
+The data flows from the ingress pins in the south-west through BP in the west half and SSF in the
+east half to the egress pins in the south-east. The macros are placed by the following rules.
+
+1. Every macro stays unrotated (R0 or MY). Its supply rails on M4 then run horizontally and cross
+   the vertical M5 straps, which connect them to the grid. A rotated macro would lose that
+   connection.
+2. The pin edge (the west edge in R0, all pins on M4) faces the logic that the macro serves. The
+   floorplan script chooses R0 or MY by the side of that logic.
+3. A column holds at most one macro of 84 um height. Stacked macros stand 2.16 um (8 rows) apart,
+   and standard cells keep 1.08 um (4 rows) from every macro edge.
+4. No other macro stands within 10 um of a pin edge, which leaves room for the hold buffers of the
+   macro inputs.
+
+The schedule memory stands in the north-west corner and the four message memories below it on the
+west edge, all in MY with their pins toward the lanes. That column is 46.8 + 4 x 28.0 + 4 x 2.16 =
+167.4 um high. The check-list and mask tables stand at the north edge in the middle, facing each
+other across the candidate evaluator (MY and R0). The check-to-generator, generator-qubit and score
+tables stand on the east edge in R0, facing the argmax and flip sequencer, in a column of 84.0 +
+42.0 + 42.0 + 2 x 2.16 = 172.3 um. Both columns fit in the core height of 178.20 um. Above L = 4 the
+message memories take a second column. The configuration path from the south strip to the table
+macros is pipelined and carries no functional path. The following sketch shows the plan.
+
+::
+
+   +--------+---------------+-------+-----------+-------+---------+-------+
+   | sched  |               | check | candidate | qubit |         |  c2g  |
+   | MY     |    lanes      | lists | evaluator | masks | argmax  |  R0   |
+   +--------+    and        | MY    |           | R0    |  and    |       |
+   | msg 0  |  posterior    +-------+-----------+-------+  flip   +-------+
+   | msg 1  |    store      |   hand-off register       |sequencer| gen   |
+   | msg 2  |               |                           |         | qubits|
+   | msg 3  |  BP control   |                           |         +-------+
+   |        |               |                           |         | scores|
+   |        +---------------+------------+--------------+---------+-------+
+   |        | ingress FIFO, parser | config engine | egress packer, FIFO |  |
+   +--------+--ingress pins-------- clocks, resets -------- egress pins---+
+
+10.3 Pins
+---------
+
+The streams sit on the south edge, in the pin order of the neighbouring readout aggregator (ingress,
+west half) and Pauli-frame tracker (egress, east half), with the clocks and resets between them. The
+south pins are on M5 at a pitch of 0.96 um, so the 136 pins span about 131 um between the two macro
+columns. The test pins are on the west edge on M6, at a pitch of 1.28 um, because the west macro
+column blocks M1 to M4 along that edge. The supply pins are the M7 straps (section 11). The
+integration notes give the exact order.
+
+
+11 Power grid and metal stack
+=============================
+
+The product drops M8 and M9, so signals and the grid share M1 to M7, and the chip feeds the grid on
+M7. The seven-layer set-up is made at build time by a script from the installed kit. It removes M8,
+V7, V8 and M9 from the technology LEF and the extraction rules and changes nothing else, so the
+kit's decks still apply. Signals route on M2 to M7. The grid has the layers of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 44
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - follow-pin rails of the standard-cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - straps, joined to M2 and to the macros' M4 rails
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - straps
+   * - M7
+     - vertical
+     - 0.576
+     - 8.64
+     - straps over the full core height, the block's supply pins
+
+Each pitch holds one VDD and one VSS strap. The grid takes about 11% of the M5 tracks and 13% of the
+M6 and M7 tracks, and the routed database reports the use of every layer by signal and by power.
+The routed GDS must hold no shape on M8, V7, V8 or M9.
+
+The static IR drop is at most 3% per rail, which is 21 mV on VDD and 21 mV on VSS at the nominal
+0.7 V. The drop is computed at the typical corner with the activity of the sustained workload and
+these macro powers: 1.5 mW for each ``fakeram_256x128`` and ``fakeram7_64x256`` (6.0 mW), and 0.8 mW
+for each other macro (4.8 mW), so 10.8 mW or 15.4 mA for the macros. The 3% is the block's share,
+counted from its M7 pins. The chip's drop down to those pins adds to it and is budgeted at chip
+level.
+
+
+12 Timing budgets
+=================
+
+Setup is met at the SS corner (0.63 V, 100 C) and hold at SS and FF, with 5% early and late derates
+on cells and nets and 10% on the macros. The budgets in the following table follow from the periods,
+the uncertainties, a scan flip-flop clock-to-output of about 70 ps and setup of about 25 ps at SS,
+and 10 ps for the derate on the clock paths after common-path removal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Path
+     - Count (ps)
+     - Logic at SS with 5% derate
+   * - flip-flop to flip-flop, core
+     - 1,176 - 35 - 70 - 25 - 10 = 1,036
+     - about 985 ps
+   * - macro output to flip-flop
+     - 1,176 - 35 - 240 - 25 - 10 = 866
+     - about 825 ps
+   * - flip-flop to macro input
+     - 1,176 - 35 - 70 - 55 - 10 = 1,006
+     - about 960 ps
+   * - ``ingress_*`` input to flip-flop
+     - 2,000 - 60 - 900 - 25 = 1,015
+     - about 965 ps
+   * - flip-flop to ``egress_*`` output
+     - 2,000 - 60 - 800 - 70 = 1,070
+     - about 1,020 ps
+   * - crossings and reset inputs
+     - ``set_max_delay`` 1,176, no hold check
+     - section 9.3
+
+The RTL is pipelined for about 1.0 ns of logic per core cycle, which is 25 to 30 gate levels. Paths
+out of a macro have about 160 ps less. The link ports are registered at the boundary, and only
+``ingress_ready`` and ``egress_valid`` pass one gate that ANDs them with the link domain's reset.
+Port delays count from the mean clock arrival at the block's registers. The macro inputs need 50 ps
+of hold at every corner, which the hold buffers in front of the pin edges provide. No timing
+exception other than those of section 9.3 is planned.
+
+
+13 Test
+=======
+
+The design has full scan in 16 chains. Each chain stays within one clock domain, and the chains are
+balanced in length and stitched by location. With about 9,300 flip-flops in the core domain and
+1,200 in the link domain, 14 chains serve the core and 2 the link, each of about 600 to 660
+flip-flops. In shift mode both clocks run at 10 ns, ``test_mode`` bypasses the reset synchronizers
+and ``scan_en`` selects the scan inputs.
+
+The clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test
+enable, so every gated register shifts. SLVT cells are at most 32% of the instances, and LVT is not
+restricted. The flip-flops and clock buffers are LVT.
+
+
+14 Verification
+===============
+
+The self-checking testbench drives the ports only and compares every egress packet with the test case
+files that the reference model writes. The files cover four table sets, which are type X, type Z,
+type X with a schedule of spacing D, and type X with a bank conflict. Every answer's tag is checked. The runs
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - sustained type X rounds with worst-case rounds (10 iterations, then 24 flips), egress always
+       ready, prints ``FIGURE round_cycles N`` and gives the activity for power
+   * - ``+test=config``
+     - loading of every table and register, full read of every table in response packets of at
+       most 8 data words
+   * - ``+test=ties``
+     - rounds with equal keys within and across generators
+   * - ``+test=saturation``
+     - rounds that saturate posteriors and messages
+   * - ``+test=other_type``
+     - the type Z table set on the same block
+   * - ``+test=stall``
+     - a schedule with sharing checks D steps apart, same results with stalls
+   * - ``+test=conflict``
+     - a schedule that addresses one bank twice in a step, status bit 6
+   * - ``+test=errors``
+     - unknown packets, wrong lengths, partial entries, out-of-range addresses, rounds before the
+       tables are valid
+   * - ``+test=backpressure``
+     - ``egress_ready`` held low and gaps in ``ingress_valid`` at random
+   * - ``+test=resets``
+     - each reset alone in mid-packet in both directions, both together, at the minimum length,
+       from a random start and in each cycle of a crossing transfer, a transfer in the first cycle
+       after each reset, a link reset with rounds in flight, a core reset with ``egress_ready`` low
+       in mid-packet
+
+
+15 Main risks
+=============
+
+1. The SSF worst case of 1,909 cycles leaves 91 cycles below the limit. It holds only while the flip
+   overhead W stays at 18 cycles or less. The sustained workload measures W but reaches only 938 of
+   the 1,549 evaluations of the bound.
+2. The posterior store moves 28 reads and 28 writes of 7 bits between 28 banks and 4 lanes every
+   cycle, on layers that the grid shares, while the pins pull the link unit into the south strip.
+   Congestion is judged at global routing from the first placement on.
+3. The candidate evaluation path must fit a 63-way maximum between a macro read and the write-back
+   in 8 cycles, with 825 ps of logic after the macro read.
+4. Macro timing and power rest on typical-only views, so those figures are estimates, and the macro
+   inputs need hold buffers at every corner.
+5. The outline rests on an estimated cell area until the first synthesis.
