@@ -43,7 +43,7 @@ table with its severity, the fix or the reason for none, and the test or run tha
      - Checks that share a qubit are at least D + 1 steps apart, across the wrap between iterations
        too. Pending bits stall any closer pair.
      - schedule builder self-test (seen to fail once on a schedule of spacing D), testbench run
-       +test=stall, testbench run +test=workload (48 cycles per iteration)
+       +test=spacing, testbench run +test=workload (48 cycles per iteration)
    * - R4
      - At L = 5 or 6 a step reads 35 or 42 posteriors from 28 single-port banks, so every step
        conflicts. Six message memories and the schedule memory also overflow one column.
@@ -51,8 +51,10 @@ table with its severity, the fix or the reason for none, and the test or run tha
      - The store has 7L banks, and the schedule builder runs for every L from 3 to 6. Above L = 4
        the message memories take a second column. A step that hits one bank twice is reported in
        the status word.
-     - schedule builder self-test (L = 3 to 6), testbench run +test=conflict, floorplan target
-       check
+     - schedule builder run for L = 3 to 6 (``make schedules``), testbench run +test=conflict,
+       floorplan target check. The builder finds conflict-free schedules at L = 4 only. With the
+       bank function q mod 7L, no set of L checks covers the 7L banks at L = 3, 5 or 6, so L = 4 is
+       kept. An RTL build and bench run at L = 3 and L = 6 were not done and stay open.
    * - R5
      - A core reset while a correction leaves drops its last words, and the tracker misframes every
        later packet. A link reset during a long table write leaves the parser expecting the rest,
@@ -63,7 +65,7 @@ table with its severity, the fix or the reason for none, and the test or run tha
        a started packet, the rest of a cut ingress packet is dropped, and the parser and packer
        return to a header on either reset. A cut table write clears TABLES_VALID. Ready and valid
        are gated by the asynchronously asserted link reset.
-     - testbench run +test=resets
+     - testbench runs +test=reset_packets, +test=reset_sweep and +test=reset_random
    * - R6
      - The north row of the first sketch needed 285 um of R90 macros on a 176 um core, and R90
        turns the macros' M4 rails parallel to the M5 straps, so they lose their connection.
@@ -84,13 +86,15 @@ table with its severity, the fix or the reason for none, and the test or run tha
      - medium
      - The planned size in the limits is 66,700 cells, so the size check's ceiling of 1.5 times is
        twice the planned 50,000. The planned size is held by choosing L at the first synthesis.
-     - first synthesis cell count
+     - first synthesis cell count (flow run 1 in the run table): 87,832 cells without buffers and
+       ties at L = 4, against the planned 50,000. This is an open miss, listed with its units in
+       the run record.
    * - R9
      - The cell estimate leaves out hold, repair and clock buffers, about 8,000 more at L = 4.
      - medium
      - L is chosen on the synthesized count without buffers and ties, and the buffers are reported
        apart.
-     - first synthesis cell count
+     - first synthesis cell count: 8,829 buffers and 2 ties reported apart
    * - R10
      - A table read longer than the egress FIFO hangs the block. Egress is store-and-forward with a
        16-word FIFO, and a read of 17 words gives an 18-word response that never fits.
@@ -112,14 +116,16 @@ table with its severity, the fix or the reason for none, and the test or run tha
      - high
      - A link reset drops the rounds in both stages. Every syndrome header carries a round tag that
        the status word returns, error answers included.
-     - testbench run +test=resets (link reset with rounds in flight), tags checked on every answer
+     - testbench runs +test=reset_packets and +test=reset_random (link reset with rounds in
+       flight), tags checked on every answer
    * - R13
      - A core reset corrupted an egress packet that had already started.
      - high
      - The FIFO storage words are not reset, and the link side completes a started packet. The core
        side writes nothing into the egress FIFO until the link side has finished and cleared, so
        the minimum reset length no longer includes the completion of a packet.
-     - testbench run +test=resets (core reset with ``egress_ready`` held low in mid-packet)
+     - testbench run +test=reset_packets (core reset with ``egress_ready`` held low in
+       mid-packet)
    * - R14
      - Overlapped list reads scored the same generator several times in one burst, which made
        bursts longer and the evaluation count depend on the pipeline.

@@ -1,0 +1,124 @@
+# ============================================================================
+# picture.tcl          layout picture by unit, as PNG
+# ============================================================================
+
+read_db $::env(QDEC_PICTURE_ODB)
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+set width  640
+set scale  [expr {double($width) / [$die dx]}]
+set height [expr {int(ceil([$die dy] * $scale))}]
+
+# Colours by unit, first match wins
+set palette {
+  u_bp.u_store       {230 159   0}
+  u_bp.g_lane        {240 228  66}
+  u_bp               {213  94   0}
+  u_ssf.u_evaluator  { 86 180 233}
+  u_ssf.u_argmax     {  0 114 178}
+  u_ssf.u_sequencer  {  0 158 115}
+  u_ssf              { 80 200 160}
+  u_handoff          {204 121 167}
+  u_link             {200 200 255}
+}
+set background {24 24 24}
+set core_colour {70 70 70}
+set other_colour {150 150 150}
+set macro_colour {120 120 120}
+set edge_colour {255 255 255}
+set pin_colour {255 60 60}
+
+# ----------------------------------------------------------------------------
+# Raster
+# ----------------------------------------------------------------------------
+
+for {set y 0} {$y < $height} {incr y} {
+  set row($y) [lrepeat $width $background]
+}
+
+proc paint {x0 y0 x1 y1 colour} {
+  global row scale width height die
+  set px0 [expr {max(0, int(($x0 - [$die xMin]) * $scale))}]
+  set px1 [expr {min($width - 1, int(($x1 - [$die xMin]) * $scale))}]
+  set py0 [expr {max(0, int(($y0 - [$die yMin]) * $scale))}]
+  set py1 [expr {min($height - 1, int(($y1 - [$die yMin]) * $scale))}]
+  for {set y $py0} {$y <= $py1} {incr y} {
+    set line $row([expr {$height - 1 - $y}])
+    for {set x $px0} {$x <= $px1} {incr x} {
+      lset line $x $colour
+    }
+    set row([expr {$height - 1 - $y}]) $line
+  }
+}
+
+proc frame {box colour} {
+  paint [$box xMin] [$box yMin] [$box xMax] [$box yMin] $colour
+  paint [$box xMin] [$box yMax] [$box xMax] [$box yMax] $colour
+  paint [$box xMin] [$box yMin] [$box xMin] [$box yMax] $colour
+  paint [$box xMax] [$box yMin] [$box xMax] [$box yMax] $colour
+}
+
+set core [$block getCoreArea]
+paint [$core xMin] [$core yMin] [$core xMax] [$core yMax] $core_colour
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] $macro_colour
+    frame $box $edge_colour
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set colour $other_colour
+  set name [$inst getName]
+  foreach {prefix shade} $palette {
+    if {[string first $prefix $name] == 0} {
+      set colour $shade
+      break
+    }
+  }
+  paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] $colour
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set half [expr {int(1.5 / $scale)}]
+      paint [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}] $pin_colour
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# PNG, eight-bit RGB, no filter
+# ----------------------------------------------------------------------------
+
+proc chunk {type data} {
+  set body $type$data
+  return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
+}
+
+set pixels ""
+for {set y 0} {$y < $height} {incr y} {
+  append pixels [binary format c 0]
+  foreach colour $row($y) {
+    append pixels [binary format ccc {*}$colour]
+  }
+}
+
+set header [binary format IIccccc $width $height 8 2 0 0 0]
+set file [open $::env(QDEC_PICTURE) wb]
+puts -nonewline $file [binary format c8 {137 80 78 71 13 10 26 10}]
+puts -nonewline $file [chunk IHDR $header]
+puts -nonewline $file [chunk IDAT [zlib compress $pixels 9]]
+puts -nonewline $file [chunk IEND ""]
+close $file
+puts "picture: $::env(QDEC_PICTURE) ($width x $height)"
