@@ -139,7 +139,10 @@ host writes these values before it sets TABLES_VALID, as the test configurations
 
 At the start of a round every posterior is set to P[q] = +PRIOR and every message to R = 0. Every R
 reads as zero in the first iteration of a round, whatever the message memory holds from an earlier
-round or from before a reset.
+round or from before a reset. Each message word carries the epoch of its round, and a word of the
+other epoch reads as zero. The epoch restarts at zero with a core reset, so after the reset the BP
+stage first clears the messages of all 48 words of every lane (48 cycles) and only then takes a
+round or a configuration access.
 
 An iteration has STEPS = 192/L = 48 steps. In step t (0 to 47), lane l processes the check
 ``lane_table[l][t]``, and its slots j = 0 to 6 address the posteriors at the storage addresses

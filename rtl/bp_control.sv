@@ -283,9 +283,11 @@ module bp_control
   // Round state
   // ==========================================================================
 
+  // A core reset leaves old words in the message memories, and the epoch restarts at zero,
+  // so the stage clears every message word before it takes the first round.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state <= IDLE;
+      state <= SCRUB;
     end else begin
       case (state)
         IDLE: begin

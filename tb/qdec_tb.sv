@@ -58,6 +58,7 @@ module qdec_tb;
   logic [63:0] egress_data;
   logic        egress_valid;
   logic        egress_ready  = 1'b0;
+  logic        test_mode     = 1'b0;
   logic [15:0] scan_out;
 
   qdec dut (
@@ -65,7 +66,7 @@ module qdec_tb;
     .core_rst_n    (core_rst_n),
     .link_clk      (link_clk),
     .link_rst_n    (link_rst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
@@ -566,8 +567,9 @@ module qdec_tb;
     if (!port_checks_on) begin
       return;
     end
-    link_held = !link_rst_n || link_rises_after_link_release < 2;
-    core_held = (!core_rst_n && link_rises_after_core_fall >= 3) || (core_rst_n && core_rises_after_release < 2);
+    link_held = !link_rst_n || (!test_mode && link_rises_after_link_release < 2);
+    core_held = (!core_rst_n && link_rises_after_core_fall >= 3) ||
+                (core_rst_n && !test_mode && core_rises_after_release < 2);
     if (link_held && ingress_ready) begin
       fail("ingress_ready high while the link reset is applied");
     end
@@ -1236,6 +1238,99 @@ module qdec_tb;
     load_requests("x");
     void'(submit_requests(1'b0));
     drain(20.0 * link_period * real'(WORDS_MAX), "table read-back");
+    test_moved_slots();
+  endtask
+
+  // ==========================================================================
+  // Test: tables with their slots and lanes in another order
+  // ==========================================================================
+
+  // Qubit slot i of every generator moves to slot QUBIT_SLOT_MOVE[i]. Within a generator,
+  // equal keys go to the lower subset index, so unlike the other moves this one can change
+  // answers. The reference model gives the shipped x/short answers for this order.
+  localparam int QUBIT_SLOT_MOVE [7] = '{0, 3, 1, 2, 4, 5, 6};
+
+  // Lanes of step t turn by t mod 4, and slots by an amount that takes each lane slot to most banks
+  function automatic logic [255:0] moved_schedule(input logic [255:0] entry, input int step);
+    logic [255:0] moved;
+    int           from_lane;
+    int           from_slot;
+    moved = '0;
+    for (int l = 0; l < 4; l++) begin
+      from_lane = (l + step) % 4;
+      for (int j = 0; j < 7; j++) begin
+        from_slot = (j + 4 * step + 3 * (step / 7)) % 7;
+        moved[63 * l + 9 * j +: 9] = entry[63 * from_lane + 9 * from_slot +: 9];
+      end
+    end
+    return moved;
+  endfunction
+
+  function automatic logic [6:0] moved_mask(input logic [6:0] mask);
+    logic [6:0] moved;
+    for (int i = 0; i < 7; i++) begin
+      moved[QUBIT_SLOT_MOVE[i]] = mask[i];
+    end
+    return moved;
+  endfunction
+
+  // List slots of entry e turn by e mod 16
+  function automatic logic [255:0] moved_entry(input int table_id, input int address);
+    logic [255:0] entry;
+    logic [255:0] moved;
+    entry = table_image[table_id][address];
+    moved = '0;
+    case (table_id)
+      int'(TABLE_SCHEDULE): begin
+        moved = moved_schedule(entry, address);
+      end
+      int'(TABLE_CHECK_LIST): begin
+        for (int j = 0; j < 16; j++) begin
+          moved[8 * ((j + address) % 16) +: 8] = entry[8 * j +: 8];
+        end
+      end
+      int'(TABLE_QUBIT_MASK): begin
+        for (int j = 0; j < 16; j++) begin
+          moved[7 * ((j + address) % 16) +: 7] = moved_mask(entry[7 * j +: 7]);
+        end
+      end
+      int'(TABLE_CHECK_GENS): begin
+        for (int j = 0; j < 16; j++) begin
+          moved[8 * ((j + address) % 16) +: 8] = entry[8 * j +: 8];
+        end
+      end
+      int'(TABLE_GEN_QUBITS): begin
+        for (int i = 0; i < 7; i++) begin
+          moved[9 * QUBIT_SLOT_MOVE[i] +: 9] = entry[9 * i +: 9];
+        end
+      end
+      default: begin
+        moved = table_image[int'(TABLE_LANE_BASE) + (table_id - int'(TABLE_LANE_BASE) + address) % 4][address];
+      end
+    endcase
+    return moved;
+  endfunction
+
+  task automatic test_moved_slots();
+    logic [255:0] moved [16][256];
+    int           tables [$];
+    tables = '{int'(TABLE_SCHEDULE), int'(TABLE_CHECK_LIST), int'(TABLE_QUBIT_MASK), int'(TABLE_CHECK_GENS),
+               int'(TABLE_GEN_QUBITS), int'(TABLE_LANE_BASE), int'(TABLE_LANE_BASE) + 1, int'(TABLE_LANE_BASE) + 2,
+               int'(TABLE_LANE_BASE) + 3};
+    foreach (tables[k]) begin
+      for (int e = 0; e < table_depth(tables[k]); e++) begin
+        moved[tables[k]][e] = moved_entry(tables[k], e);
+      end
+    end
+    foreach (tables[k]) begin
+      for (int e = 0; e < table_depth(tables[k]); e++) begin
+        table_image[tables[k]][e] = moved[tables[k]][e];
+      end
+      void'(submit_table_write(tables[k]));
+    end
+    load_rounds("x", "short");
+    void'(submit_stream("x", "short moved slots", 64));
+    drain(4000.0 * core_period * real'(round_count), "x/short with moved slots");
   endtask
 
   task automatic test_ties();
@@ -1278,6 +1373,7 @@ module qdec_tb;
     logic [63:0] round_header;
     logic [63:0] words[$];
     int          id;
+    int          unknown_tables[$] = '{5, 12, 13};
 
     // round before the tables
     load_rounds("x", "short");
@@ -1300,6 +1396,12 @@ module qdec_tb;
     void'(submit_register_write(3, 64'h0));
     void'(submit_read(int'(TABLE_REGISTERS), 3, 1, "STATUS after clearing"));
     drain(4000.0, "bad packets");
+
+    // unknown type longer than the ingress FIFO, so the parser waits for the words it drops
+    void'(submit_raw({4'h6, 4'h1, 8'h18, 32'h0, 16'd40}, 40, round_header));
+    void'(submit_read(int'(TABLE_REGISTERS), 3, 1, "STATUS after a long unknown packet"));
+    void'(submit_register_write(3, 64'h0));
+    drain(4000.0, "long unknown packet");
 
     // write past the end of a table
     words.delete();
@@ -1332,6 +1434,18 @@ module qdec_tb;
     void'(submit_read(int'(TABLE_REGISTERS), 3, 1, "STATUS after a read with data"));
     void'(submit_register_write(3, 64'h0));
     void'(submit_read(int'(TABLE_GEN_QUBITS), 0, 0, "read of no entry"));
+
+    // unknown table identifiers, two of them next to the lane tables
+    foreach (unknown_tables[k]) begin
+      words.delete();
+      words.push_back(request_header(PKT_WRITE, unknown_tables[k], 0, 0, 2));
+      words.push_back(64'h0000_0000_0000_00bf);
+      words.push_back(64'h0000_0000_0000_00be);
+      void'(submit(words));
+      void'(submit_read(unknown_tables[k], 0, 9, "entries of an unknown table"));
+    end
+    void'(submit_read(int'(TABLE_REGISTERS), 3, 1, "STATUS after unknown tables"));
+    void'(submit_register_write(3, 64'h0));
     void'(submit_read(int'(TABLE_REGISTERS), 6, 3, "registers 6 to 8"));
     void'(submit_read(int'(TABLE_REGISTERS), 3, 1, "STATUS after a register read past the end"));
     void'(submit_register_write(3, 64'h0));
@@ -1548,6 +1662,67 @@ module qdec_tb;
     void'(submit_config());
     void'(submit_round(easy_round, 8'h01, "round after a cut table write"));
     drain(20000.0, "cut table write");
+
+    test_mode_resets();
+    test_kept_tables();
+  endtask
+
+  // Link edges from the release of a reset until ingress_ready rises
+  task automatic release_edges(input bit core, output int edges);
+    reset_pulse(core, !core, RESET_MIN_NS);
+    edges = 0;
+    while (!ingress_ready && edges < 64) begin
+      @(link_sample);
+      if (!ingress_ready) begin
+        edges++;
+      end
+    end
+    if (!ingress_ready) begin
+      fail($sformatf("ingress_ready still low 64 link cycles after a %s reset", core ? "core" : "link"));
+    end
+  endtask
+
+  // Test mode takes each reset from its pin, bypassing the two synchronizer edges. The
+  // switch is made with both pins high and the synchronizers settled, where both sources are 1.
+  task automatic test_mode_resets();
+    int link_function;
+    int link_test;
+    int core_function;
+    int core_test;
+
+    release_edges(1'b0, link_function);
+    test_mode = 1'b1;
+    release_edges(1'b0, link_test);
+    void'(submit_round(easy_round, next_tag(), "decoded round in test mode"));
+    drain(20000.0, "test mode");
+    release_edges(1'b1, core_test);
+    recover_core("a core reset in test mode", 1'b0);
+    test_mode = 1'b0;
+    release_edges(1'b1, core_function);
+    recover_core("a core reset after test mode", 1'b0);
+
+    $display("NOTE ingress_ready rises %0d and %0d link cycles after a link reset, %0d and %0d after a core reset",
+             link_function, link_test, core_function, core_test);
+    if (link_test != link_function - 2) begin
+      fail($sformatf("test mode releases the link reset %0d link cycles early, not 2", link_function - link_test));
+    end
+    if (core_test >= core_function) begin
+      fail("test mode does not release the core reset early");
+    end
+  endtask
+
+  // After a core reset the tables need no reload, only PRIOR, NORM and TABLES_VALID. The second
+  // pass follows exactly one decoded round, whose epoch the first round after the reset takes again.
+  task automatic test_kept_tables();
+    for (int pass = 1; pass <= 2; pass++) begin
+      reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+      recover_core($sformatf("core reset %0d of the kept tables", pass), 1'b0);
+      void'(submit_register_write(0, config_prior));
+      void'(submit_register_write(1, config_norm));
+      void'(submit_register_write(2, 64'h1));
+      void'(submit_round(easy_round, next_tag(), $sformatf("first round after core reset %0d, tables kept", pass)));
+      drain(20000.0, "tables kept across a core reset");
+    end
   endtask
 
   // ==========================================================================
