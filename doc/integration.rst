@@ -18,8 +18,8 @@ registers are specified in the qdec interface datasheet.
 2.1 South edge
 --------------
 
-The stream, clock and reset pins are on the south edge on M5, at a pitch of 0.96 um. The pin order
-follows the neighbours' port lists. The readout aggregator's egress port list, from west to east,
+The stream pins are on the south edge on M5, at a pitch of 1.152 um, and the clock and reset pins
+between them at a pitch of 2.304 um. The pin order follows the neighbours' port lists. The readout aggregator's egress port list, from west to east,
 is ``agg_data[63:0]`` (bit 63 first), ``agg_valid``, ``agg_ready``. The Pauli-frame tracker's
 ingress port list, from west to east, is ``pft_data[63:0]`` (bit 63 first), ``pft_valid``,
 ``pft_ready``. Each of the block's pins takes the position of the neighbour's pin that it connects
@@ -64,17 +64,18 @@ table, from west to east.
      - ``egress_ready``
      - ``pft_ready``
 
-The ingress pins lie in the west half and the egress pins in the east half. The 136 pins span about
-131 um between the two macro columns.
+The ingress pins are centred on the west half of the south edge and the egress pins on the east
+half, and each stream spans 74.9 um.
 
 2.2 West edge
 -------------
 
-The test pins are on the west edge on M6, at a pitch of 1.28 um, from south to north in this order:
-``test_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 15. They are on M6
-because the macro column along the west edge blocks M1 to M4 there. In function the chip ties
+The test pins are on the west edge on M4, at a pitch of 0.576 um from 1 um above the core's
+south edge, in this order from south to north: ``test_mode``, ``scan_en``, then ``scan_in[k]`` and
+``scan_out[k]`` for k = 0 to 15. They stay below the macro column of the west edge. In function the chip ties
 ``test_mode`` and ``scan_en`` low. The 16 scan chains shift at 100 MHz. Each stays in one clock
-domain, and two of them (planned) are in the link domain and shift on ``link_clk``.
+domain. Chains 0 and 1 are in the link domain and shift on ``link_clk``, and chains 2 to 15 on
+``core_clk``.
 
 
 3 Clocks and port timing
@@ -106,9 +107,10 @@ tables need no reload.
 5 Power
 =======
 
-The supply pins are the block's vertical M7 straps, VDD and VSS, 0.576 um wide, one pair every
-8.64 um across the full core height. The chip feeds the grid on M7. The block's grid below them
-uses M1 and M2 rails, M5 straps at 2.16 um and M6 straps at 4.32 um.
+The supply pins are the block's vertical M7 straps, VDD and VSS, 0.544 um wide, one pair every
+21.6 um across the full height. The chip feeds the grid on M7. The block's grid below them uses M1
+and M2 rails, M5 straps every 10.8 um and M6 straps every 10.8 um, and M5 straps every 2.16 um over
+each macro join its M4 rails.
 
 The static IR drop inside the block is at most 3% of the 0.7 V supply per rail (21 mV), counted from
 the M7 pins, with 10.8 mW of macro power. The drops of the two levels add, so the chip's drop down to

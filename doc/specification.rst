@@ -265,7 +265,11 @@ SSF issues one evaluation per cycle. Its worst case is bounded by::
 The seed issues 192 evaluations. W is the overhead of one flip, counted from the last issue of a
 burst (or of the seed) to the first issue of the next burst (or to the end of the round). It
 contains the 8-cycle evaluation path (section 8) and the argmax, flip and list reads, which are
-planned at 7 cycles, so W = 15 is planned. N_max is the largest burst that a flip of this code
+planned at 7 cycles, so W = 15 is planned. The design takes 5 of these 7 cycles, so W is 13. After
+the last flip of a round the residual weight is counted, 24 checks per cycle, which adds up to 8
+cycles at the end of the round and stays within the margin of the planned W. Each check-to-generator
+list is read in two halves of eight slots, and no burst of a flip of up to three qubits leaves an
+issue cycle idle at this rate. N_max is the largest burst that a flip of this code
 can cause, which the reference model computes as 59 distinct generators for both Pauli types. Only
 singles, pairs of one A and one B qubit, and triples with both A and B qubits can win the argmax.
 A pair or triple within one block has a key no larger than its best single's, and the single wins
@@ -458,6 +462,11 @@ The four A qubits of a type X check (c, v) differ in u, and its three B qubits d
 check has its seven qubits in seven different banks. The same holds for a type Z check (u, d), whose
 A qubits differ in v and whose B qubits differ in c. For lane counts other than 4, the bank is
 q mod 7L and the entry q div 7L.
+
+A bank holds each posterior as a sign bit and a 6-bit magnitude, and the message memories hold each
+R as a sign bit and a 5-bit magnitude. A stored posterior of zero is always positive, and a stored R
+of minus zero reads as zero. The values are those of section 3.1, and only their encoding differs
+from two's complement.
 
 7.2 Schedule rules
 ------------------

@@ -2,22 +2,22 @@
 # io_pins.tcl          port placement on the south and west edges
 # ============================================================================
 
-# Neighbour pin orders, listed west to east along the south edge.
-# The readout aggregator's port list is data[0] to data[63], valid, ready, and the
-# Pauli-frame tracker's is the same for the egress stream, so each list copies that order.
+# Neighbour pin orders, west to east along the south edge. The readout aggregator lists
+# agg_data[63:0] from bit 63, then agg_valid and agg_ready, and the Pauli-frame tracker lists
+# pft_data[63:0], pft_valid and pft_ready the same way. Each pin faces the neighbour pin it joins.
 set ingress_order {}
-for {set bit 0} {$bit < 64} {incr bit} {
+for {set bit 63} {$bit >= 0} {incr bit -1} {
   lappend ingress_order "ingress_data\[$bit\]"
 }
 lappend ingress_order ingress_valid ingress_ready
 
 set egress_order {}
-for {set bit 0} {$bit < 64} {incr bit} {
+for {set bit 63} {$bit >= 0} {incr bit -1} {
   lappend egress_order "egress_data\[$bit\]"
 }
 lappend egress_order egress_valid egress_ready
 
-set clock_order {core_rst_n core_clk link_clk link_rst_n}
+set clock_order {core_clk core_rst_n link_clk link_rst_n}
 
 # Test ports, listed south to north along the west edge
 set test_order {test_mode scan_en}

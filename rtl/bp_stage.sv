@@ -212,6 +212,7 @@ module bp_stage
   ) u_store (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .init            (init),
     .prior           (prior),
     .schedule        (schedule_word[SCHEDULE_BITS-1:0]),

@@ -80,6 +80,7 @@ module flip_sequencer
     SEARCH_LOW,
     WINNER,
     FLIP,
+    FLIP_HIGH,
     CHECK,
     FINISH
   } state_t;
@@ -88,96 +89,86 @@ module flip_sequencer
   // Helper functions
   // ==========================================================================
 
-  function automatic logic [3:0] lowest_of_16(logic [15:0] bits);
+  function automatic logic [15:0] first_of_16(logic [15:0] bits);
+    logic [15:0] first;
+    logic        below;
+    below = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      first[i] = bits[i] & !below;
+      below    = below | bits[i];
+    end
+    return first;
+  endfunction
+
+  function automatic logic [3:0] index_of_16(logic [15:0] one_hot);
     logic [3:0] index;
     index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 4'(i);
-      end
+    for (int i = 0; i < 16; i++) begin
+      index = index | (4'(i) & {4{one_hot[i]}});
     end
     return index;
   endfunction
 
-  function automatic logic [2:0] lowest_of_7(logic [6:0] bits);
-    logic [2:0] index;
-    index = '0;
-    for (int i = 6; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 3'(i);
-      end
-    end
-    return index;
-  endfunction
-
-  // Two levels: first nonempty group of 16, then the first bit in it
+  // Two levels: first nonempty group of 16, then the first bit in that group
   function automatic logic [7:0] lowest_of_192(logic [191:0] bits);
     logic [15:0] group_any;
-    logic [3:0]  group_lowest [12];
-    logic [3:0]  group;
+    logic [15:0] group_first;
+    logic [15:0] word;
     group_any = '0;
     for (int g = 0; g < 12; g++) begin
-      group_any[g]    = |bits[16*g +: 16];
-      group_lowest[g] = lowest_of_16(bits[16*g +: 16]);
+      group_any[g] = |bits[16*g +: 16];
     end
-    group = lowest_of_16(group_any);
-    return {group, group_lowest[group]};
+    group_first = first_of_16(group_any);
+    word        = '0;
+    for (int g = 0; g < 12; g++) begin
+      word = word | (bits[16*g +: 16] & {16{group_first[g]}});
+    end
+    return {index_of_16(group_first), index_of_16(first_of_16(word))};
   endfunction
 
-  function automatic logic [191:0] generator_bit(logic [7:0] index);
+  // One-hot of a generator or check index below 192
+  function automatic logic [191:0] index_bit(logic [7:0] index, logic enable);
     logic [191:0] bits;
-    for (int g = 0; g < 192; g++) begin
-      bits[g] = (index == 8'(g));
+    logic [15:0]  low;
+    for (int l = 0; l < 16; l++) begin
+      low[l] = (index[3:0] == 4'(l));
+    end
+    for (int h = 0; h < 12; h++) begin
+      bits[16*h +: 16] = {16{enable & (index[7:4] == 4'(h))}} & low;
     end
     return bits;
   endfunction
 
-  // Union of up to 16 listed indices, predecoded as 12 x 16
-  function automatic logic [191:0] index_set(logic [127:0] indices, logic [15:0] valid);
+  // Union of up to 8 listed indices, predecoded as 12 x 16
+  function automatic logic [191:0] index_set(logic [63:0] indices, logic [7:0] valid);
     logic [191:0] bits;
-    logic [11:0]  high;
     logic [15:0]  low;
     bits = '0;
-    for (int j = 0; j < 16; j++) begin
-      for (int h = 0; h < 12; h++) begin
-        high[h] = valid[j] & (indices[8*j+4 +: 4] == 4'(h));
-      end
+    for (int j = 0; j < 8; j++) begin
       for (int l = 0; l < 16; l++) begin
         low[l] = (indices[8*j +: 4] == 4'(l));
       end
-      for (int g = 0; g < 192; g++) begin
-        bits[g] = bits[g] | (high[g/16] & low[g%16]);
+      for (int h = 0; h < 12; h++) begin
+        bits[16*h +: 16] = bits[16*h +: 16] | ({16{valid[j] & (indices[8*j+4 +: 4] == 4'(h))}} & low);
       end
     end
     return bits;
   endfunction
 
-  function automatic logic [7:0] ones_count(logic [191:0] bits);
-    logic [1:0] count2  [96];
-    logic [2:0] count4  [48];
-    logic [3:0] count8  [24];
-    logic [4:0] count16 [12];
-    logic [5:0] count32 [6];
-    logic [6:0] count64 [3];
-    for (int i = 0; i < 96; i++) begin
+  function automatic logic [4:0] ones_count(logic [23:0] bits);
+    logic [1:0] count2 [12];
+    logic [2:0] count4 [6];
+    logic [3:0] count8 [3];
+    for (int i = 0; i < 12; i++) begin
       count2[i] = bits[2*i] + bits[2*i+1];
     end
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 6; i++) begin
       count4[i] = count2[2*i] + count2[2*i+1];
     end
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 3; i++) begin
       count8[i] = count4[2*i] + count4[2*i+1];
     end
-    for (int i = 0; i < 12; i++) begin
-      count16[i] = count8[2*i] + count8[2*i+1];
-    end
-    for (int i = 0; i < 6; i++) begin
-      count32[i] = count16[2*i] + count16[2*i+1];
-    end
-    for (int i = 0; i < 3; i++) begin
-      count64[i] = count32[2*i] + count32[2*i+1];
-    end
-    return 8'(count64[0]) + 8'(count64[1]) + 8'(count64[2]);
+    return 5'(count8[0]) + 5'(count8[1]) + 5'(count8[2]);
   endfunction
 
   // ==========================================================================
@@ -186,25 +177,26 @@ module flip_sequencer
 
   state_t state;
 
-  logic             result_valid;
-  logic [7:0]       tag;
-  logic [3:0]       iterations;
-  logic             conflict;
-  logic             error;
-  logic             bp_converged;
-  logic [4:0]       flips;
-  logic [1:0]       stop_reason;
-  logic [7:0]       weight;
-  logic             residual_left;
+  logic              result_valid;
+  logic [7:0]        tag;
+  logic [3:0]        iterations;
+  logic              conflict;
+  logic              error;
+  logic              bp_converged;
+  logic [4:0]        flips;
+  logic [1:0]        stop_reason;
+  logic [7:0]        weight;
+  logic              residual_left;
   logic [QUBITS-1:0] correction;
   logic [CHECKS-1:0] syndrome;
-  logic [7:0]       seed_count;
+  logic [CHECKS-1:0] syndrome_n;
+  logic [7:0]        seed_count;
 
-  logic             accept;
-  logic             syndrome_clear;
-  logic             key_positive;
-  logic             flip_limit;
-  logic             stop;
+  logic              accept;
+  logic              syndrome_clear;
+  logic              key_positive;
+  logic              flip_limit;
+  logic              stop;
 
   assign accept         = ho_valid & ho_ready;
   assign syndrome_clear = (syndrome == '0);
@@ -219,7 +211,6 @@ module flip_sequencer
   logic                  winner_read;
   logic [GEN_WEIGHT-1:0] winner_subset;
   logic [15:0]           winner_changed;
-  logic [3:0]            winner_first;
 
   assign winner_read   = (state == WINNER);
   assign winner_subset = score_rdata[GEN_WEIGHT-1:0];
@@ -229,11 +220,8 @@ module flip_sequencer
     assign winner_changed[j] = (^(mask_rdata[7*j +: 7] & winner_subset)) & (check_list_rdata[8*j+6 +: 2] != 2'b11);
   end
 
-  assign winner_first = lowest_of_16(winner_changed);
-
-  // Winner check list and qubits, captured in FLIP only
+  // Winner check list, captured in FLIP only
   logic [127:0] list_checks;
-  logic [62:0]  flip_qubits;
   logic         winner_clk;
 
   clock_gate u_winner_gate (
@@ -246,10 +234,20 @@ module flip_sequencer
   always_ff @(posedge winner_clk) begin
     if (!reset_n) begin
       list_checks <= '0;
-      flip_qubits <= '0;
     end else begin
       list_checks <= check_list_rdata;
-      flip_qubits <= gen_qubits_rdata[62:0];
+    end
+  end
+
+  // The qubit table is read again in every cycle of the flips, at the winner
+  // held here, because the argmax keys may change once the burst starts
+  logic [7:0] winner_generator;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      winner_generator <= '0;
+    end else if (winner_read) begin
+      winner_generator <= best_generator;
     end
   end
 
@@ -257,55 +255,89 @@ module flip_sequencer
   // Check-to-generator list reads of the changed checks
   // ==========================================================================
 
+  // Each list is read twice, for its lower and then its upper eight slots,
+  // and its check leaves list_rest with the second read
   logic [15:0]  list_rest;
+  logic         list_half;
   logic         list_arrival;
-  logic [3:0]   rest_first;
+  logic         arrival_half;
+  logic [15:0]  rest_first;
+  logic         list_walk;
   logic         list_active;
   logic         list_read;
+  logic         list_cut;
   logic [7:0]   list_check;
 
-  assign rest_first  = lowest_of_16(list_rest);
+  assign rest_first  = first_of_16(list_rest);
+  assign list_walk   = (state == FLIP_HIGH) | (state == CHECK) | (state == WAIT);
   assign list_active = (state == CHECK) | (state == WAIT);
+  assign list_read   = list_walk & (list_rest != '0);
+  assign list_cut    = (state == CHECK) & stop;
 
   always_comb begin
-    if (state == FLIP) begin
-      list_read  = (winner_changed != '0);
-      list_check = check_list_rdata[8*winner_first +: 8];
-    end else begin
-      list_read  = list_active & (list_rest != '0);
-      list_check = list_checks[8*rest_first +: 8];
+    list_check = '0;
+    for (int j = 0; j < 16; j++) begin
+      list_check = list_check | (list_checks[8*j +: 8] & {8{rest_first[j]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       list_rest    <= '0;
+      list_half    <= 1'b0;
       list_arrival <= 1'b0;
+      arrival_half <= 1'b0;
     end else begin
       if (state == FLIP) begin
-        list_rest <= winner_changed & ~(16'b1 << winner_first);
-      end else if (list_active && !(state == CHECK && stop)) begin
-        list_rest <= list_rest & ~(16'b1 << rest_first);
+        list_rest <= winner_changed;
+        list_half <= 1'b0;
+      end else if (list_walk && !list_cut) begin
+        if (list_read && list_half) begin
+          list_rest <= list_rest & ~rest_first;
+        end
+        list_half <= list_half ^ list_read;
       end else begin
         list_rest <= '0;
+        list_half <= 1'b0;
       end
-      list_arrival <= list_read & !(state == CHECK && stop) & !flush;
+      list_arrival <= list_read & !list_cut & !flush;
+      arrival_half <= list_half;
     end
   end
 
-  logic [15:0] entry_valid;
+  logic [63:0] arrival_word;
+  logic [7:0]  entry_valid;
 
-  for (genvar j = 0; j < GEN_SLOTS; j++) begin : g_entry
-    assign entry_valid[j] = list_arrival & (check_gens_rdata[8*j+6 +: 2] != 2'b11);
+  assign arrival_word = arrival_half ? check_gens_rdata[127:64] : check_gens_rdata[63:0];
+
+  for (genvar j = 0; j < 8; j++) begin : g_entry
+    assign entry_valid[j] = list_arrival & (arrival_word[8*j+6 +: 2] != 2'b11);
   end
 
   // ==========================================================================
-  // Shared decoder: changed checks in FLIP, listed generators otherwise
+  // Shared decoder
   // ==========================================================================
 
+  // Changed checks in FLIP and FLIP_HIGH, listed generators in CHECK and WAIT.
+  // No list word arrives in FLIP or FLIP_HIGH, so entry_valid is zero there.
+  logic [63:0]  decode_indices;
+  logic [7:0]   decode_valid;
   logic [191:0] decoded;
 
-  assign decoded = (state == FLIP) ? index_set(check_list_rdata, winner_changed) : index_set(check_gens_rdata, entry_valid);
+  always_comb begin
+    if (state == FLIP) begin
+      decode_indices = check_list_rdata[63:0];
+    end else if (state == FLIP_HIGH) begin
+      decode_indices = list_checks[127:64];
+    end else begin
+      decode_indices = arrival_word;
+    end
+  end
+
+  assign decode_valid = (winner_changed[7:0] & {8{state == FLIP}})
+                      | (list_rest[15:8] & {8{state == FLIP_HIGH}})
+                      | entry_valid;
+  assign decoded      = index_set(decode_indices, decode_valid);
 
   // ==========================================================================
   // Issue
@@ -314,6 +346,7 @@ module flip_sequencer
   // The first generator of a burst comes straight from the first list word
   logic [191:0] pending;
   logic [191:0] scheduled;
+  logic [7:0]   direct_first;
   logic [7:0]   direct_generator;
   logic         direct_issue;
   logic         pending_issue;
@@ -321,10 +354,17 @@ module flip_sequencer
   logic [191:0] issue_bit;
   logic [191:0] new_generators;
 
-  assign direct_generator = check_gens_rdata[8*lowest_of_16(entry_valid) +: 8];
-  assign seed_issue       = (state == SEED);
-  assign direct_issue     = (state == CHECK) & (entry_valid != '0) & !stop;
-  assign pending_issue    = (state == WAIT) & (pending != '0);
+  always_comb begin
+    direct_first     = 8'(first_of_16(16'(entry_valid)));
+    direct_generator = '0;
+    for (int j = 0; j < 8; j++) begin
+      direct_generator = direct_generator | (arrival_word[8*j +: 8] & {8{direct_first[j]}});
+    end
+  end
+
+  assign seed_issue    = (state == SEED);
+  assign direct_issue  = (state == CHECK) & (entry_valid != '0) & !stop;
+  assign pending_issue = (state == WAIT) & (pending != '0);
 
   assign issue_valid = seed_issue | direct_issue | pending_issue;
 
@@ -338,8 +378,8 @@ module flip_sequencer
     end
   end
 
-  assign issue_bit      = generator_bit(issue_generator) & {192{direct_issue | pending_issue}};
-  assign new_generators = decoded & ~scheduled & {192{list_arrival}};
+  assign issue_bit      = index_bit(issue_generator, direct_issue | pending_issue);
+  assign new_generators = decoded & ~scheduled;
 
   // Scheduled marks every generator taken into this burst, issued or pending
   always_ff @(posedge clk) begin
@@ -348,7 +388,7 @@ module flip_sequencer
       scheduled <= '0;
     end else if (list_active && !flush) begin
       pending   <= (pending | new_generators) & ~issue_bit;
-      scheduled <= scheduled | new_generators;
+      scheduled <= scheduled | decoded;
     end else begin
       pending   <= '0;
       scheduled <= '0;
@@ -360,15 +400,29 @@ module flip_sequencer
   // ==========================================================================
 
   logic [GEN_WEIGHT-1:0] flip_select;
-  logic [2:0]            flip_slot;
+  logic                  flip_active;
+  logic [GEN_WEIGHT-1:0] flip_slot;
   logic [8:0]            flip_qubit;
-  logic [QUBITS-1:0]     qubit_hit;
+  logic [24:0]           qubit_high;
+  logic [15:0]           qubit_low;
 
-  assign flip_slot  = lowest_of_7(flip_select);
-  assign flip_qubit = flip_qubits[9*flip_slot +: 9];
+  assign flip_active = (flip_select != '0);
+  assign flip_slot   = GEN_WEIGHT'(first_of_16(16'(flip_select)));
 
-  for (genvar q = 0; q < QUBITS; q++) begin : g_qubit_hit
-    assign qubit_hit[q] = (flip_qubit == 9'(q));
+  always_comb begin
+    flip_qubit = '0;
+    for (int i = 0; i < GEN_WEIGHT; i++) begin
+      flip_qubit = flip_qubit | (gen_qubits_rdata[9*i +: 9] & {9{flip_slot[i]}});
+    end
+  end
+
+  // Predecoded as 25 x 16, indices of 400 and above hit nothing
+  for (genvar h = 0; h < 25; h++) begin : g_qubit_high
+    assign qubit_high[h] = flip_active & (flip_qubit[8:4] == 5'(h));
+  end
+
+  for (genvar l = 0; l < 16; l++) begin : g_qubit_low
+    assign qubit_low[l] = (flip_qubit[3:0] == 4'(l));
   end
 
   always_ff @(posedge clk) begin
@@ -379,7 +433,7 @@ module flip_sequencer
     end else if (state == FLIP) begin
       flip_select <= winner_subset;
     end else begin
-      flip_select <= flip_select & ~(GEN_WEIGHT'(1) << flip_slot);
+      flip_select <= flip_select & ~flip_slot;
     end
   end
 
@@ -387,27 +441,82 @@ module flip_sequencer
   // Correction and residual syndrome
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      correction <= '0;
-    end else if (accept && ho_error) begin
-      correction <= '0;
-    end else if (accept) begin
-      correction <= ho_hard;
-    end else if (flip_select != '0) begin
-      correction <= correction ^ qubit_hit;
+  // Both are stored inverted, because the kit's flip-flops have only an
+  // inverted output and these registers drive ports
+  assign syndrome = ~syndrome_n;
+
+  // Reset shares the load path, so every bit keeps a single multiplexer
+  logic        load;
+  logic        load_kept;
+  logic [24:0] correction_clk;
+  logic        syndrome_clk;
+
+  assign load      = accept | !reset_n;
+  assign load_kept = reset_n & !ho_error;
+
+  // One clock gate per group of 16 qubits, so a flip needs only the low
+  // index inside the group
+  for (genvar h = 0; h < 25; h++) begin : g_correction
+    logic [15:0] group_n;
+
+    clock_gate u_correction_gate (
+      .clk         (clk),
+      .enable      (load || qubit_high[h]),
+      .test_enable (scan_en),
+      .gated_clk   (correction_clk[h])
+    );
+
+    always_ff @(posedge correction_clk[h]) begin
+      if (load) begin
+        group_n <= ~(ho_hard[16*h +: 16] & {16{load_kept}});
+      end else begin
+        group_n <= group_n ^ qubit_low;
+      end
+    end
+
+    assign correction[16*h +: 16] = ~group_n;
+  end
+
+  clock_gate u_syndrome_gate (
+    .clk         (clk),
+    .enable      (load || state == FLIP || state == FLIP_HIGH),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clk)
+  );
+
+  always_ff @(posedge syndrome_clk) begin
+    if (load) begin
+      syndrome_n <= ~(ho_residual & {CHECKS{load_kept}});
+    end else begin
+      syndrome_n <= syndrome_n ^ decoded;
+    end
+  end
+
+  // ==========================================================================
+  // Residual weight
+  // ==========================================================================
+
+  // Counted in FINISH over eight words of 24 checks
+  logic [3:0]  weight_step;
+  logic        weight_done;
+  logic [23:0] weight_word;
+
+  assign weight_done = syndrome_clear | weight_step[3];
+
+  always_comb begin
+    weight_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      weight_word = weight_word | (syndrome[24*i +: 24] & {24{weight_step[2:0] == 3'(i)}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      syndrome <= '0;
-    end else if (accept && ho_error) begin
-      syndrome <= '0;
-    end else if (accept) begin
-      syndrome <= ho_residual;
-    end else if (state == FLIP) begin
-      syndrome <= syndrome ^ decoded;
+      weight_step <= '0;
+    end else if (state == FINISH && !weight_done) begin
+      weight_step <= weight_step + 4'd1;
+    end else if (state != FINISH) begin
+      weight_step <= '0;
     end
   end
 
@@ -416,8 +525,10 @@ module flip_sequencer
   // ==========================================================================
 
   logic burst_done;
+  logic finish_done;
 
-  assign burst_done = !list_arrival & (list_rest == '0) & (pending == '0) & !evaluator_busy;
+  assign burst_done  = !list_arrival & (list_rest == '0) & (pending == '0) & !evaluator_busy;
+  assign finish_done = (state == FINISH) & (flip_select == '0) & weight_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -462,6 +573,9 @@ module flip_sequencer
           end
         end
         FLIP: begin
+          state <= FLIP_HIGH;
+        end
+        FLIP_HIGH: begin
           state <= CHECK;
         end
         CHECK: begin
@@ -472,7 +586,7 @@ module flip_sequencer
           end
         end
         FINISH: begin
-          if (flip_select == '0) begin
+          if (finish_done) begin
             state <= IDLE;
           end
         end
@@ -506,6 +620,7 @@ module flip_sequencer
       bp_converged <= 1'b0;
       flips        <= '0;
       stop_reason  <= STOP_BP_ZERO;
+      weight       <= '0;
     end else if (accept) begin
       tag          <= ho_tag;
       iterations   <= ho_error ? 4'd0 : ho_iterations;
@@ -514,6 +629,7 @@ module flip_sequencer
       bp_converged <= 1'b0;
       flips        <= '0;
       stop_reason  <= STOP_BP_ZERO;
+      weight       <= '0;
     end else begin
       case (state)
         START: begin
@@ -534,6 +650,11 @@ module flip_sequencer
             stop_reason <= STOP_FLIP_LIMIT;
           end
         end
+        FINISH: begin
+          if (!weight_done) begin
+            weight <= weight + 8'(ones_count(weight_word));
+          end
+        end
         default: begin
         end
       endcase
@@ -544,13 +665,11 @@ module flip_sequencer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       result_valid  <= 1'b0;
-      weight        <= '0;
       residual_left <= 1'b0;
     end else if (flush) begin
       result_valid <= 1'b0;
-    end else if (state == FINISH && flip_select == '0) begin
+    end else if (finish_done) begin
       result_valid  <= 1'b1;
-      weight        <= ones_count(syndrome);
       residual_left <= !syndrome_clear;
     end else if (res_ready) begin
       result_valid <= 1'b0;
@@ -593,7 +712,7 @@ module flip_sequencer
   logic       cfg_mask;
   logic       cfg_check_gens;
   logic       cfg_gen_qubits;
-  logic [3:0] cfg_answer_table;
+  logic [3:0] cfg_answer;
 
   assign cfg_check_list = cfg_valid & (cfg_table == TABLE_CHECK_LIST);
   assign cfg_mask       = cfg_valid & (cfg_table == TABLE_QUBIT_MASK);
@@ -602,24 +721,20 @@ module flip_sequencer
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      cfg_done         <= 1'b0;
-      cfg_answer_table <= '0;
+      cfg_done   <= 1'b0;
+      cfg_answer <= '0;
     end else begin
-      cfg_done         <= cfg_check_list | cfg_mask | cfg_check_gens | cfg_gen_qubits;
-      cfg_answer_table <= cfg_table;
+      cfg_done   <= cfg_check_list | cfg_mask | cfg_check_gens | cfg_gen_qubits;
+      cfg_answer <= {cfg_gen_qubits, cfg_check_gens, cfg_mask, cfg_check_list};
     end
   end
 
   // The macro word is read in the cycle after the access
-  always_comb begin
-    case (cfg_answer_table)
-      TABLE_CHECK_LIST: cfg_rdata = {128'b0, check_list_rdata};
-      TABLE_QUBIT_MASK: cfg_rdata = {128'b0, mask_rdata};
-      TABLE_CHECK_GENS: cfg_rdata = {128'b0, check_gens_rdata};
-      TABLE_GEN_QUBITS: cfg_rdata = {192'b0, gen_qubits_rdata};
-      default:          cfg_rdata = '0;
-    endcase
-  end
+  assign cfg_rdata[255:128] = '0;
+  assign cfg_rdata[127:0]   = ({128{cfg_answer[0]}} & check_list_rdata)
+                            | ({128{cfg_answer[1]}} & mask_rdata)
+                            | ({128{cfg_answer[2]}} & check_gens_rdata)
+                            | ({128{cfg_answer[3]}} & {64'b0, gen_qubits_rdata});
 
   // ==========================================================================
   // Table ports
@@ -641,9 +756,9 @@ module flip_sequencer
   assign check_gens_write  = cfg_check_gens & cfg_write;
   assign check_gens_addr   = configuring ? cfg_addr : list_check;
 
-  assign gen_qubits_enable = cfg_gen_qubits | winner_read;
+  assign gen_qubits_enable = cfg_gen_qubits | (state == FLIP) | flip_active;
   assign gen_qubits_write  = cfg_gen_qubits & cfg_write;
-  assign gen_qubits_addr   = configuring ? cfg_addr : best_generator;
+  assign gen_qubits_addr   = configuring ? cfg_addr : winner_generator;
 
   // Write-back and winner read never meet: the burst drains first
   assign score_enable      = score_write | winner_read;

@@ -9,18 +9,17 @@ module posterior_bank
   parameter  int BANK       = 0,
   localparam int ENTRIES    = posterior_entries(LANES),
   localparam int ENTRY_BITS = $clog2(ENTRIES),
-  localparam int LANE_BITS  = (LANES > 1) ? $clog2(LANES) : 1,
   localparam int NORM_BITS  = MSG_BITS - 1
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          scan_en,
 
   input  logic                          init,
   input  logic [5:0]                    prior,
 
   input  logic                          issue_hit,
   input  logic [ENTRY_BITS-1:0]         issue_entry,
-  input  logic [LANE_BITS-1:0]          issue_lane,
   input  logic [MSG_BITS-1:0]           issue_message,
   input  logic                          issue_message_valid,
   input  logic [2:0]                    writer_valid,
@@ -29,17 +28,19 @@ module posterior_bank
   output logic [MSG_BITS-1:0]           magnitude,
   output logic                          sign,
 
-  input  logic [LANES*MSG_BITS-1:0]     lane_min1,
-  input  logic [LANES-1:0]              lane_check_sign,
+  input  logic [MSG_BITS-1:0]           lane_min1,
+  input  logic                          lane_check_sign,
+  output logic                          is_min,
 
-  input  logic [LANES*NORM_BITS-1:0]    lane_norm1,
-  input  logic [LANES*NORM_BITS-1:0]    lane_norm2,
+  input  logic [NORM_BITS-1:0]          message_magnitude,
   input  logic                          write,
   output logic [MSG_BITS-1:0]           message,
   output logic                          changed,
 
   output logic [ENTRIES-1:0]            hard
 );
+
+  localparam int MAG_BITS = POST_BITS - 1;
 
   // Entries that hold a qubit
   function automatic logic [ENTRIES-1:0] entry_used();
@@ -55,20 +56,11 @@ module posterior_bank
 
   localparam logic [ENTRIES-1:0] USED = entry_used();
 
-  function automatic logic [POST_BITS-1:0] saturate(logic signed [POST_BITS:0] value);
-    if (value > 8'sd63) begin
-      return 7'd63;
-    end
-    if (value < -8'sd63) begin
-      return -7'd63;
-    end
-    return value[POST_BITS-1:0];
-  endfunction
-
   // ==========================================================================
   // Storage
   // ==========================================================================
 
+  // Posteriors and messages are held as sign and magnitude, with zero always positive
   logic [POST_BITS-1:0]  words [ENTRIES];
   logic [POST_BITS-1:0]  write_data;
   logic [POST_BITS-1:0]  posterior_new;
@@ -80,12 +72,22 @@ module posterior_bank
   // Storage words are not reset: every round starts by loading the prior
   for (genvar e = 0; e < ENTRIES; e++) begin : g_word
     if (USED[e]) begin : g_used
-      always_ff @(posedge clk) begin
-        if (init || (write_enable && write_entry == ENTRY_BITS'(e))) begin
-          words[e] <= write_data;
-        end
+      logic                 word_clk;
+      logic [POST_BITS-1:0] word;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (init || (write_enable && write_entry == ENTRY_BITS'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= write_data;
       end
-      assign hard[e] = words[e][POST_BITS-1];
+
+      assign words[e] = word;
+      assign hard[e]  = word[POST_BITS-1];
     end else begin : g_unused
       assign words[e] = '0;
       assign hard[e]  = 1'b0;
@@ -98,28 +100,29 @@ module posterior_bank
 
   logic                  read_hit;
   logic [ENTRY_BITS-1:0] read_entry;
-  logic [LANE_BITS-1:0]  read_lane;
+  logic [ENTRIES-1:0]    read_select;
   logic [MSG_BITS-1:0]   read_message;
 
   logic                  min_hit;
   logic [ENTRY_BITS-1:0] min_entry;
-  logic [LANE_BITS-1:0]  min_lane;
 
   logic                  norm_hit;
   logic [ENTRY_BITS-1:0] norm_entry;
-  logic [LANE_BITS-1:0]  norm_lane;
 
+  // The read select is kept one-hot, so the word multiplexer needs no decoder
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_hit     <= 1'b0;
       read_entry   <= '0;
-      read_lane    <= '0;
+      read_select  <= '0;
       read_message <= '0;
     end else begin
       read_hit     <= issue_hit;
       read_entry   <= issue_entry;
-      read_lane    <= issue_lane;
       read_message <= issue_message_valid ? issue_message : '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        read_select[e] <= USED[e] && issue_entry == ENTRY_BITS'(e);
+      end
     end
   end
 
@@ -134,21 +137,43 @@ module posterior_bank
   // ==========================================================================
 
   logic [POST_BITS-1:0] posterior_old;
-  logic [POST_BITS:0]   difference;
-  logic [POST_BITS-1:0] extrinsic;
+  logic                 old_sign;
+  logic [MAG_BITS-1:0]  old_magnitude;
+  logic                 message_sign;
+  logic [MAG_BITS-1:0]  message_size;
+  logic [MAG_BITS:0]    sum_old;
+  logic [MAG_BITS:0]    difference_old;
+  logic [MAG_BITS-1:0]  extrinsic_magnitude;
+  logic                 extrinsic_sign;
 
   always_comb begin
     posterior_old = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (read_entry == ENTRY_BITS'(e)) begin
-        posterior_old = posterior_old | words[e];
-      end
+      posterior_old = posterior_old | (words[e] & {POST_BITS{read_select[e]}});
     end
   end
 
-  assign difference = {posterior_old[POST_BITS-1], posterior_old}
-                    - {{(POST_BITS + 1 - MSG_BITS){read_message[MSG_BITS-1]}}, read_message};
-  assign extrinsic  = saturate(difference);
+  assign old_sign      = posterior_old[POST_BITS-1];
+  assign old_magnitude = posterior_old[MAG_BITS-1:0];
+  assign message_sign  = read_message[MSG_BITS-1];
+  assign message_size  = MAG_BITS'(read_message[NORM_BITS-1:0]);
+
+  // Opposite signs add the magnitudes, equal signs subtract them
+  assign sum_old        = {1'b0, old_magnitude} + {1'b0, message_size};
+  assign difference_old = {1'b0, old_magnitude} - {1'b0, message_size};
+
+  always_comb begin
+    if (old_sign != message_sign) begin
+      extrinsic_magnitude = sum_old[MAG_BITS] ? '1 : sum_old[MAG_BITS-1:0];
+      extrinsic_sign      = old_sign;
+    end else if (difference_old[MAG_BITS]) begin
+      extrinsic_magnitude = -difference_old[MAG_BITS-1:0];
+      extrinsic_sign      = !old_sign;
+    end else begin
+      extrinsic_magnitude = difference_old[MAG_BITS-1:0];
+      extrinsic_sign      = old_sign && difference_old[MAG_BITS-1:0] != '0;
+    end
+  end
 
   logic [MSG_BITS-1:0] min_magnitude;
   logic                min_sign;
@@ -161,14 +186,12 @@ module posterior_bank
       min_old_sign  <= 1'b0;
       min_hit       <= 1'b0;
       min_entry     <= '0;
-      min_lane      <= '0;
     end else begin
-      min_magnitude <= extrinsic[POST_BITS-1] ? MSG_BITS'(-extrinsic) : extrinsic[MSG_BITS-1:0];
-      min_sign      <= extrinsic[POST_BITS-1];
-      min_old_sign  <= posterior_old[POST_BITS-1];
+      min_magnitude <= extrinsic_magnitude;
+      min_sign      <= extrinsic_sign;
+      min_old_sign  <= old_sign;
       min_hit       <= read_hit;
       min_entry     <= read_entry;
-      min_lane      <= read_lane;
     end
   end
 
@@ -190,28 +213,12 @@ module posterior_bank
       norm_old_sign  <= 1'b0;
       norm_hit       <= 1'b0;
       norm_entry     <= '0;
-      norm_lane      <= '0;
     end else begin
       norm_magnitude <= min_magnitude;
       norm_sign      <= min_sign;
       norm_old_sign  <= min_old_sign;
       norm_hit       <= min_hit;
       norm_entry     <= min_entry;
-      norm_lane      <= min_lane;
-    end
-  end
-
-  logic [MSG_BITS-1:0] own_min1;
-  logic                own_check_sign;
-
-  always_comb begin
-    own_min1       = '0;
-    own_check_sign = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      if (norm_lane == LANE_BITS'(l)) begin
-        own_min1       = own_min1 | lane_min1[l*MSG_BITS +: MSG_BITS];
-        own_check_sign = own_check_sign | lane_check_sign[l];
-      end
     end
   end
 
@@ -219,13 +226,12 @@ module posterior_bank
   // Write stage: R(new) and P(new) = sat7(Q + R)
   // ==========================================================================
 
-  logic [MSG_BITS-1:0]  write_magnitude;
-  logic                 write_sign;
-  logic                 write_old_sign;
-  logic                 write_is_min;
-  logic                 write_check_sign;
-  logic                 write_hit;
-  logic [LANE_BITS-1:0] write_lane;
+  logic [MSG_BITS-1:0] write_magnitude;
+  logic                write_sign;
+  logic                write_old_sign;
+  logic                write_is_min;
+  logic                write_check_sign;
+  logic                write_hit;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -236,47 +242,44 @@ module posterior_bank
       write_check_sign <= 1'b0;
       write_hit        <= 1'b0;
       write_entry      <= '0;
-      write_lane       <= '0;
     end else begin
       write_magnitude  <= norm_magnitude;
       write_sign       <= norm_sign;
       write_old_sign   <= norm_old_sign;
-      write_is_min     <= norm_magnitude == own_min1;
-      write_check_sign <= own_check_sign;
+      write_is_min     <= norm_magnitude == lane_min1;
+      write_check_sign <= lane_check_sign;
       write_hit        <= norm_hit;
       write_entry      <= norm_entry;
-      write_lane       <= norm_lane;
     end
   end
 
-  logic [NORM_BITS-1:0] own_norm1;
-  logic [NORM_BITS-1:0] own_norm2;
-  logic [NORM_BITS-1:0] message_magnitude;
-  logic [POST_BITS-1:0] extrinsic_again;
-  logic [POST_BITS:0]   sum;
+  assign is_min  = write_is_min;
+  assign message = {write_check_sign ^ write_sign, message_magnitude};
+
+  // R(new) has the sign of Q unless the check sign is set
+  logic [MAG_BITS:0]   sum_new;
+  logic [MAG_BITS:0]   difference_new;
+  logic [MAG_BITS-1:0] new_magnitude;
+  logic                new_sign;
+
+  assign sum_new        = {1'b0, write_magnitude} + {1'b0, MAG_BITS'(message_magnitude)};
+  assign difference_new = {1'b0, write_magnitude} - {1'b0, MAG_BITS'(message_magnitude)};
 
   always_comb begin
-    own_norm1 = '0;
-    own_norm2 = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (write_lane == LANE_BITS'(l)) begin
-        own_norm1 = own_norm1 | lane_norm1[l*NORM_BITS +: NORM_BITS];
-        own_norm2 = own_norm2 | lane_norm2[l*NORM_BITS +: NORM_BITS];
-      end
+    if (!write_check_sign) begin
+      new_magnitude = sum_new[MAG_BITS] ? '1 : sum_new[MAG_BITS-1:0];
+      new_sign      = write_sign;
+    end else if (difference_new[MAG_BITS]) begin
+      new_magnitude = -difference_new[MAG_BITS-1:0];
+      new_sign      = !write_sign;
+    end else begin
+      new_magnitude = difference_new[MAG_BITS-1:0];
+      new_sign      = write_sign && difference_new[MAG_BITS-1:0] != '0;
     end
   end
 
-  // A tie for min1 makes min2 equal to min1, so every slot at min1 may take norm2
-  assign message_magnitude = write_is_min ? own_norm2 : own_norm1;
-  assign message           = (write_check_sign ^ write_sign) ? -{1'b0, message_magnitude}
-                                                              : {1'b0, message_magnitude};
-
-  assign extrinsic_again = write_sign ? -{1'b0, write_magnitude} : {1'b0, write_magnitude};
-  assign sum             = {extrinsic_again[POST_BITS-1], extrinsic_again}
-                         + {{(POST_BITS + 1 - MSG_BITS){message[MSG_BITS-1]}}, message};
-  assign posterior_new   = saturate(sum);
-
-  assign write_enable = write && write_hit;
-  assign changed      = write_hit && (write_old_sign != sum[POST_BITS]);
+  assign posterior_new = {new_sign, new_magnitude};
+  assign write_enable  = write && write_hit;
+  assign changed       = write_hit && (write_old_sign != new_sign);
 
 endmodule

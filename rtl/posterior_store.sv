@@ -16,6 +16,7 @@ module posterior_store
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          scan_en,
 
   input  logic                          init,
   input  logic [5:0]                    prior,
@@ -57,21 +58,25 @@ module posterior_store
     assign slot_bank[s]  = schedule[s*ADDR_BITS + ENTRY_BITS +: BANK_BITS];
   end
 
+  // One-hot bank of every slot
+  logic [BANKS-1:0] issue_select [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_issue_select
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign issue_select[s][b] = slot_bank[s] == BANK_BITS'(b);
+    end
+  end
+
   logic                  issue_hit   [BANKS];
   logic [ENTRY_BITS-1:0] issue_entry [BANKS];
-  logic [LANE_BITS-1:0]  issue_lane  [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       issue_hit[b]   = 1'b0;
       issue_entry[b] = '0;
-      issue_lane[b]  = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_bank[s] == BANK_BITS'(b)) begin
-          issue_hit[b]   = 1'b1;
-          issue_entry[b] = issue_entry[b] | slot_entry[s];
-          issue_lane[b]  = issue_lane[b] | LANE_BITS'(s / CHECK_WEIGHT);
-        end
+        issue_hit[b]   = issue_hit[b] | issue_select[s][b];
+        issue_entry[b] = issue_entry[b] | (slot_entry[s] & {ENTRY_BITS{issue_select[s][b]}});
       end
     end
   end
@@ -109,11 +114,16 @@ module posterior_store
   // Banks
   // ==========================================================================
 
-  logic [BANKS-1:0]          bank_pending;
-  logic [BANKS-1:0]          bank_changed;
-  logic [MSG_BITS-1:0]       bank_magnitude [BANKS];
-  logic [BANKS-1:0]          bank_sign;
-  logic [ENTRIES-1:0]        bank_hard      [BANKS];
+  logic [BANKS-1:0]     bank_pending;
+  logic [BANKS-1:0]     bank_changed;
+  logic [MSG_BITS-1:0]  bank_magnitude    [BANKS];
+  logic [BANKS-1:0]     bank_sign;
+  logic [LANES-1:0]     min_lane          [BANKS];
+  logic [MSG_BITS-1:0]  own_min1          [BANKS];
+  logic [BANKS-1:0]     own_check_sign;
+  logic [BANKS-1:0]     bank_is_min;
+  logic [NORM_BITS-1:0] message_magnitude [BANKS];
+  logic [ENTRIES-1:0]   bank_hard         [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     posterior_bank #(
@@ -122,21 +132,21 @@ module posterior_store
     ) u_bank (
       .clk                 (clk),
       .reset_n             (reset_n),
+      .scan_en             (scan_en),
       .init                (init),
       .prior               (prior),
       .issue_hit           (issue_hit[b]),
       .issue_entry         (issue_entry[b]),
-      .issue_lane          (issue_lane[b]),
       .issue_message       (messages[b*MSG_BITS +: MSG_BITS]),
       .issue_message_valid (messages_valid[b / CHECK_WEIGHT]),
       .writer_valid        (writer_valid),
       .pending             (bank_pending[b]),
       .magnitude           (bank_magnitude[b]),
       .sign                (bank_sign[b]),
-      .lane_min1           (lane_min1),
-      .lane_check_sign     (lane_check_sign),
-      .lane_norm1          (lane_norm1),
-      .lane_norm2          (lane_norm2),
+      .lane_min1           (own_min1[b]),
+      .lane_check_sign     (own_check_sign[b]),
+      .is_min              (bank_is_min[b]),
+      .message_magnitude   (message_magnitude[b]),
       .write               (write),
       .message             (messages_new[b*MSG_BITS +: MSG_BITS]),
       .changed             (bank_changed[b]),
@@ -151,15 +161,74 @@ module posterior_store
   // Crossbar: bank to lane slot
   // ==========================================================================
 
+  logic [BANKS-1:0] min_select [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_min_select
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign min_select[s][b] = min_slot_bank[s] == BANK_BITS'(b);
+    end
+  end
+
   always_comb begin
     slot_magnitude = '0;
     slot_sign      = '0;
     for (int s = 0; s < SLOTS; s++) begin
       for (int b = 0; b < BANKS; b++) begin
-        if (min_slot_bank[s] == BANK_BITS'(b)) begin
-          slot_magnitude[s*MSG_BITS +: MSG_BITS] = slot_magnitude[s*MSG_BITS +: MSG_BITS] | bank_magnitude[b];
-          slot_sign[s]                           = slot_sign[s] | bank_sign[b];
-        end
+        slot_magnitude[s*MSG_BITS +: MSG_BITS] = slot_magnitude[s*MSG_BITS +: MSG_BITS]
+                                               | (bank_magnitude[b] & {MSG_BITS{min_select[s][b]}});
+        slot_sign[s]                           = slot_sign[s] | (bank_sign[b] & min_select[s][b]);
+      end
+    end
+  end
+
+  // Lane of every bank, from the same select, kept one-hot
+  logic [LANE_BITS-1:0] lane_index [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lane_index[b] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        lane_index[b] = lane_index[b] | (LANE_BITS'(s / CHECK_WEIGHT) & {LANE_BITS{min_select[s][b]}});
+      end
+      for (int l = 0; l < LANES; l++) begin
+        min_lane[b][l] = lane_index[b] == LANE_BITS'(l);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane results to the banks
+  // ==========================================================================
+
+  logic [LANES-1:0] norm_lane  [BANKS];
+  logic [LANES-1:0] write_lane [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        norm_lane[b]  <= '0;
+        write_lane[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        norm_lane[b]  <= min_lane[b];
+        write_lane[b] <= norm_lane[b];
+      end
+    end
+  end
+
+  // A tie for min1 makes min2 equal to min1, so every slot at min1 may take norm2
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      own_min1[b]          = '0;
+      own_check_sign[b]    = 1'b0;
+      message_magnitude[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        own_min1[b]          = own_min1[b] | (lane_min1[l*MSG_BITS +: MSG_BITS] & {MSG_BITS{norm_lane[b][l]}});
+        own_check_sign[b]    = own_check_sign[b] | (lane_check_sign[l] & norm_lane[b][l]);
+        message_magnitude[b] = message_magnitude[b]
+                             | (lane_norm2[l*NORM_BITS +: NORM_BITS] & {NORM_BITS{write_lane[b][l] && bank_is_min[b]}})
+                             | (lane_norm1[l*NORM_BITS +: NORM_BITS] & {NORM_BITS{write_lane[b][l] && !bank_is_min[b]}});
       end
     end
   end

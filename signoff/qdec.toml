@@ -119,6 +119,25 @@ modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers and the tester holds both resets inactive while the chains shift"
 
 # ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "bp_control"
+text   = ["default: begin"]
+reason = "the 3-bit round state holds only its five named codes, so no input reaches the default item"
+
+[[coverage.exclude]]
+module = "config_engine"
+text   = ["end else if (read_issue) begin"]
+reason = "a read leaves READ_HEADER only with both stages idle, and the parser holds back rounds until the read is done, so READ_WORD never waits for the stages"
+
+[[coverage.exclude]]
+module = "flip_sequencer"
+text   = ["default: begin"]
+reason = "the flip loop state and the list read state hold only their named codes, so no input reaches their default items"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
