@@ -517,20 +517,26 @@ The evaluator accepts one generator per cycle, and its stages are given in the f
    * - issue
      - generator index to the check-list and mask macros
    * - read
-     - macro read (data 240 ps after the clock), 16 check indices and 16 masks registered
-   * - gather
-     - the 16 syndrome bits of the slots from the 192-bit sigma
+     - macro read (data 240 ps after the clock), the 16 syndrome bits of the slots selected from
+       the 192-bit sigma by the check indices, syndrome bits and masks registered
    * - gains
-     - parities of each mask with the 63 subset masks, and 63 signed sums of 16 terms
+     - syndrome of the 16 slots after each of the 63 flips and its weight, better subset of each
+       pair of one size
+   * - sizes
+     - best subset of each size and its gain
    * - keys
-     - best gain within groups of up to four subsets of one size, scaled to a key (x6, x3, x2)
-   * - merge
-     - maximum over the groups, first stage
+     - gains scaled to keys (x6, x3, x2) and compared, key and subset registered
+   * - hold
+     - key and subset held for one cycle
    * - write
-     - maximum, second stage, key to the argmax flip-flops and best subset to the score macro
+     - key to the argmax flip-flops and best subset to the score macro
 
-Within one subset size the key order is the gain order, so a group needs only its best gain, and
-the lowest subset index wins among equal keys at every stage.
+The gain of a subset is the weight of the slots' syndrome before the flip less its weight after the
+flip. Within one subset size the key order is the gain order, so the lightest syndrome after the
+flip wins, and the lowest subset index wins among equal keys at every stage.
+
+Sigma is sampled in the read cycle. It changes only while a flip is applied, before the first issue
+of the following burst, so every evaluation of a burst sees the same sigma.
 
 A burst's generators come from the check-to-generator lists of the changed checks. Their reads
 overlap the issue, and an issued-in-burst bitmap stops a generator from being issued twice in one
@@ -873,28 +879,34 @@ are listed in the following table.
      - sustained type X rounds with worst-case rounds (10 iterations, then 24 flips), egress always
        ready, prints ``FIGURE round_cycles N`` and gives the activity for power
    * - ``+test=config``
-     - loading of every table and register, full read of every table in response packets of at
-       most 8 data words
+     - registers after reset, loading of every table and register, full read of every table in
+       response packets of at most 8 data words, and the tables loaded again with lanes, slots and
+       list entries in another order, which must give the same answers
    * - ``+test=ties``
-     - rounds with equal keys within and across generators
-   * - ``+test=saturation``
-     - rounds that saturate posteriors and messages
+     - rounds with equal keys within and across generators, then rounds that saturate posteriors
+       and messages
    * - ``+test=other_type``
      - the type Z table set on the same block
-   * - ``+test=stall``
+   * - ``+test=spacing``
      - a schedule with sharing checks D steps apart, same results with stalls
    * - ``+test=conflict``
-     - a schedule that addresses one bank twice in a step, status bit 6
+     - a schedule that addresses one bank twice in a step, tag and status bit 6 checked
    * - ``+test=errors``
-     - unknown packets, wrong lengths, partial entries, out-of-range addresses, rounds before the
-       tables are valid
+     - unknown packets and tables, long unknown packets, wrong lengths, partial entries,
+       out-of-range addresses, rounds before the tables are valid
    * - ``+test=backpressure``
      - ``egress_ready`` held low and gaps in ``ingress_valid`` at random
-   * - ``+test=resets``
-     - each reset alone in mid-packet in both directions, both together, at the minimum length,
-       from a random start and in each cycle of a crossing transfer, a transfer in the first cycle
-       after each reset, a link reset with rounds in flight, a core reset with ``egress_ready`` low
-       in mid-packet
+   * - ``+test=reset_packets``
+     - each reset alone in mid-packet in both directions and both together, a transfer in the first
+       cycle after each reset, a link reset with rounds in flight, a core reset with
+       ``egress_ready`` low in mid-packet, a round after a core reset without a table reload, and
+       the resets in test mode
+   * - ``+test=reset_sweep``
+     - a reset at the minimum length started in each of a run of consecutive core cycles, so that
+       it meets every cycle of a transfer between the clocks
+   * - ``+test=reset_random``
+     - resets of either domain or both at random times and lengths from the minimum up, each
+       followed by a round answered in full
 
 
 15 Main risks

@@ -84,4 +84,4 @@ export POST_GLOBAL_PLACE_TCL = $(QDEC_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(QDEC_FLOW)/place_connect.tcl
 export QDEC_SCAN_CHAINS      = 16
 export QDEC_LINK_SCAN_CHAINS = 2
-export QDEC_CHAIN_MAP        = $(QDEC_BUILD)/scan_chains.txt
+export QDEC_CHAIN_MAP        = $(REPORTS_DIR)/scan_chains.txt

@@ -59,6 +59,62 @@ proc frame {box colour} {
   paint [$box xMax] [$box yMin] [$box xMax] [$box yMax] $colour
 }
 
+# Flat synthesis keeps unit names on registers only, so other cells take the unit of a
+# neighbouring cell, found over a few rounds along their nets.
+proc name_colour {name} {
+  global palette
+  foreach {prefix shade} $palette {
+    if {[string first $prefix $name] == 0} {
+      return $shade
+    }
+  }
+  return ""
+}
+
+set colour_of [dict create]
+set open_cells {}
+foreach inst [$block getInsts] {
+  set colour [name_colour [$inst getName]]
+  if {$colour ne ""} {
+    dict set colour_of $inst $colour
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend open_cells $inst
+  }
+}
+for {set round 0} {$round < 6 && [llength $open_cells] > 0} {incr round} {
+  set found [dict create]
+  foreach inst $open_cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[dict exists $colour_of [$other getInst]]} {
+          dict set found $inst [dict get $colour_of [$other getInst]]
+          break
+        }
+      }
+      if {[dict exists $found $inst]} {
+        break
+      }
+    }
+  }
+  set colour_of [dict merge $colour_of $found]
+  set open_cells [lmap inst $open_cells {expr {[dict exists $found $inst] ? [continue] : $inst}}]
+}
+
+proc unit_colour {inst} {
+  global colour_of other_colour
+  if {[dict exists $colour_of $inst]} {
+    return [dict get $colour_of $inst]
+  }
+  return $other_colour
+}
+
 set core [$block getCoreArea]
 paint [$core xMin] [$core yMin] [$core xMax] [$core yMax] $core_colour
 
@@ -72,15 +128,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     continue
   }
-  set colour $other_colour
-  set name [$inst getName]
-  foreach {prefix shade} $palette {
-    if {[string first $prefix $name] == 0} {
-      set colour $shade
-      break
-    }
-  }
-  paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] $colour
+  paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] [unit_colour $inst]
 }
 
 foreach bterm [$block getBTerms] {

@@ -25,10 +25,13 @@ module candidate_evaluator
   output logic [GEN_WEIGHT-1:0] score_subset
 );
 
+  localparam int WEIGHT_BITS = 5;
   localparam int GAIN_BITS   = 6;
-  localparam int GROUPS      = 17;
-  localparam int GROUP_SIZE  = 4;
-  localparam int MERGE_TREES = 3;
+  localparam int INDEX_BITS  = 6;
+  localparam int LOCAL_BITS  = 1;
+  localparam int GROUP_SIZE  = 1 << LOCAL_BITS;
+  localparam int SIZES       = 3;
+  localparam int GROUPS      = size_group(SIZES);
 
   // ==========================================================================
   // Subset and group tables
@@ -65,54 +68,139 @@ module candidate_evaluator
     return '0;
   endfunction
 
-  // Position of the n-th member of a subset
-  function automatic int subset_member(int subset, int n);
-    logic [GEN_WEIGHT-1:0] qubits;
-    int count;
-    qubits = subset_qubits(subset);
-    count = 0;
-    for (int i = 0; i < GEN_WEIGHT; i++) begin
-      if (qubits[i]) begin
-        if (count == n) begin
-          return i;
-        end
-        count++;
+  function automatic int subset_index(logic [GEN_WEIGHT-1:0] qubits);
+    for (int s = 0; s < SUBSETS; s++) begin
+      if (subset_qubits(s) == qubits) begin
+        return s;
       end
     end
     return 0;
   endfunction
 
-  function automatic int subset_size(int subset);
-    if (subset < 7) begin
-      return 1;
+  // Highest member of a subset, and the subset without it
+  function automatic int subset_last(int subset);
+    logic [GEN_WEIGHT-1:0] qubits;
+    int last;
+    qubits = subset_qubits(subset);
+    last = 0;
+    for (int i = 0; i < GEN_WEIGHT; i++) begin
+      if (qubits[i]) begin
+        last = i;
+      end
     end
-    if (subset < 28) begin
-      return 2;
-    end
-    return 3;
+    return last;
   endfunction
 
-  // Groups of up to four subsets of one size
+  function automatic int subset_rest(int subset);
+    logic [GEN_WEIGHT-1:0] qubits;
+    qubits = subset_qubits(subset);
+    qubits[subset_last(subset)] = 1'b0;
+    return subset_index(qubits);
+  endfunction
+
+  // Size classes: first subset, first group and number of groups
+  function automatic int size_first(int size);
+    return (size == 0) ? 0 : ((size == 1) ? 7 : 28);
+  endfunction
+
+  function automatic int size_count(int size);
+    return (size == 0) ? 7 : ((size == 1) ? 21 : 35);
+  endfunction
+
+  function automatic int size_groups(int size);
+    return (size_count(size) + GROUP_SIZE - 1) / GROUP_SIZE;
+  endfunction
+
+  function automatic int size_group(int size);
+    int first;
+    first = 0;
+    for (int z = 0; z < size; z++) begin
+      first += size_groups(z);
+    end
+    return first;
+  endfunction
+
+  function automatic int size_group_bits(int size);
+    int bits;
+    bits = 1;
+    while ((1 << bits) < size_groups(size)) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
+  // Groups of subsets of one size, aligned to the size's first subset
+  function automatic int group_class(int group);
+    int size;
+    size = 0;
+    for (int z = 1; z < SIZES; z++) begin
+      if (group >= size_group(z)) begin
+        size = z;
+      end
+    end
+    return size;
+  endfunction
+
   function automatic int group_first(int group);
-    if (group < 2) begin
-      return GROUP_SIZE * group;
-    end
-    if (group < 8) begin
-      return 7 + GROUP_SIZE * (group - 2);
-    end
-    return 28 + GROUP_SIZE * (group - 8);
+    return size_first(group_class(group)) + GROUP_SIZE * (group - size_group(group_class(group)));
   endfunction
 
   function automatic int group_count(int group);
-    int size_end;
-    int first;
-    first = group_first(group);
-    size_end = (group < 2) ? 7 : ((group < 8) ? 28 : SUBSETS);
-    return (size_end - first < GROUP_SIZE) ? size_end - first : GROUP_SIZE;
+    int rest;
+    rest = size_first(group_class(group)) + size_count(group_class(group)) - group_first(group);
+    return (rest < GROUP_SIZE) ? rest : GROUP_SIZE;
+  endfunction
+
+  // Parities of the slot groups that the first adder levels sum
+  function automatic logic [7:0] group_parities(logic [15:0] slots);
+    logic [7:0] parities;
+    for (int n = 0; n < 5; n++) begin
+      parities[n] = ^slots[3*n +: 3];
+    end
+    parities[5] = ^parities[2:0];
+    parities[6] = ^{parities[4:3], slots[15]};
+    parities[7] = parities[5] ^ parities[6];
+    return parities;
+  endfunction
+
+  function automatic logic majority(logic a, logic b, logic c);
+    return (a & b) | (c & (a ^ b));
+  endfunction
+
+  function automatic logic [1:0] full_add(logic a, logic b, logic c);
+    return {majority(a, b, c), a ^ b ^ c};
+  endfunction
+
+  // Ones in the 16 slots, as a carry-save tree of 11 full adders. The sums of
+  // the ones column come in with the slots as their group parities.
+  function automatic logic [WEIGHT_BITS-1:0] count_ones(logic [23:0] slots);
+    logic [4:0] first;
+    logic [1:0] second;
+    logic       ones;
+    logic [1:0] twos_first [2];
+    logic [1:0] twos_second;
+    logic [1:0] twos;
+    logic [1:0] fours;
+    logic [1:0] fours_last;
+    logic [1:0] eights;
+    for (int n = 0; n < 5; n++) begin
+      first[n] = majority(slots[3*n], slots[3*n+1], slots[3*n+2]);
+    end
+    second[0]      = majority(slots[16], slots[17], slots[18]);
+    second[1]      = majority(slots[19], slots[20], slots[15]);
+    ones           = slots[21] & slots[22];
+    twos_first[0]  = full_add(first[0], first[1], first[2]);
+    twos_first[1]  = full_add(first[3], first[4], second[0]);
+    twos_second    = full_add(second[1], ones, twos_first[0][0]);
+    twos           = {twos_first[1][0] & twos_second[0], twos_first[1][0] ^ twos_second[0]};
+    fours          = full_add(twos_first[0][1], twos_first[1][1], twos_second[1]);
+    fours_last     = {fours[0] & twos[1], fours[0] ^ twos[1]};
+    eights         = {fours[1] & fours_last[1], fours[1] ^ fours_last[1]};
+    return {eights, fours_last[0], twos[0], slots[23]};
   endfunction
 
   // ==========================================================================
-  // E1: table words
+  // E1: issue
   // ==========================================================================
 
   logic       read_valid;
@@ -128,37 +216,44 @@ module candidate_evaluator
     end
   end
 
-  logic         gather_valid;
-  logic [7:0]   gather_generator;
-  logic [127:0] gather_checks;
-  logic [111:0] gather_masks;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      gather_valid     <= 1'b0;
-      gather_generator <= '0;
-      gather_checks    <= '0;
-      gather_masks     <= '0;
-    end else begin
-      gather_valid     <= read_valid & !flush;
-      gather_generator <= read_generator;
-      gather_checks    <= check_list_word;
-      gather_masks     <= mask_word[111:0];
-    end
-  end
-
   // ==========================================================================
-  // E2: syndrome bits of the 16 slots
+  // E2: table words and syndrome bits of the 16 slots
   // ==========================================================================
 
-  // Unused slots (index 192 and above) read as satisfied checks
-  logic [255:0] residual_padded;
-  logic [15:0]  slot_signs;
+  // The check indices select straight from the macro output, so only the 16
+  // syndrome bits are registered. Word and bit fields are decoded one-hot and
+  // the word is selected first, which maps to the fewest cells. Unused slots
+  // (index 192 and above) match no word and read as satisfied.
+  localparam int BIT_FIELD = 4;
+  localparam int WORD_BITS = 1 << BIT_FIELD;
+  localparam int WORDS     = CHECKS / WORD_BITS;
 
-  assign residual_padded = {64'b0, residual};
+  logic [15:0] slot_signs;
 
   for (genvar j = 0; j < GEN_SLOTS; j++) begin : g_gather
-    assign slot_signs[j] = residual_padded[gather_checks[8*j +: 8]];
+    logic [7:0]           check;
+    logic [WORDS-1:0]     word_select;
+    logic [WORD_BITS-1:0] bit_select;
+    logic [WORD_BITS-1:0] word;
+
+    assign check = check_list_word[8*j +: 8];
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      assign word_select[w] = check[7:BIT_FIELD] == (8 - BIT_FIELD)'(w);
+    end
+
+    for (genvar b = 0; b < WORD_BITS; b++) begin : g_bit
+      logic [WORDS-1:0] column;
+
+      for (genvar w = 0; w < WORDS; w++) begin : g_word
+        assign column[w] = residual[WORD_BITS*w+b];
+      end
+
+      assign bit_select[b] = check[BIT_FIELD-1:0] == BIT_FIELD'(b);
+      assign word[b]       = |(word_select & column);
+    end
+
+    assign slot_signs[j] = |(bit_select & word);
   end
 
   logic         parity_valid;
@@ -173,242 +268,265 @@ module candidate_evaluator
       parity_signs     <= '0;
       parity_masks     <= '0;
     end else begin
-      parity_valid     <= gather_valid & !flush;
-      parity_generator <= gather_generator;
+      parity_valid     <= read_valid & !flush;
+      parity_generator <= read_generator;
       parity_signs     <= slot_signs;
-      parity_masks     <= gather_masks;
+      parity_masks     <= mask_word[111:0];
     end
   end
 
   // ==========================================================================
-  // E3: subset parities and gains
+  // E3: slot syndromes after each flip, better of each pair of subsets
   // ==========================================================================
 
-  // Slot term is +1, 0 or -1, summed with a bias of one per slot
-  function automatic logic [GAIN_BITS-1:0] subset_gain(logic [15:0] parity, logic [15:0] signs);
-    logic [1:0] term [16];
-    logic [2:0] sum2 [8];
-    logic [3:0] sum4 [4];
-    logic [4:0] sum8 [2];
-    logic [5:0] total;
-    for (int j = 0; j < 16; j++) begin
-      term[j] = {parity[j] & signs[j], !parity[j]};
-    end
-    for (int j = 0; j < 8; j++) begin
-      sum2[j] = term[2*j] + term[2*j+1];
-    end
-    for (int j = 0; j < 4; j++) begin
-      sum4[j] = sum2[2*j] + sum2[2*j+1];
-    end
-    for (int j = 0; j < 2; j++) begin
-      sum8[j] = sum4[2*j] + sum4[2*j+1];
-    end
-    total = sum8[0] + sum8[1];
-    return total - 6'd16;
-  endfunction
+  // Qubit columns across the slots, with the group parities as eight more slots
+  logic [23:0] start_signs;
+  logic [23:0] qubit_column [GEN_WEIGHT];
 
-  // Qubit columns across the slots
-  logic [15:0] qubit_column [GEN_WEIGHT];
+  assign start_signs = {group_parities(parity_signs), parity_signs};
 
   for (genvar i = 0; i < GEN_WEIGHT; i++) begin : g_column
+    logic [15:0] column;
+
     for (genvar j = 0; j < GEN_SLOTS; j++) begin : g_slot
-      assign qubit_column[i][j] = parity_masks[7*j+i];
+      assign column[j] = parity_masks[7*j+i];
+    end
+
+    assign qubit_column[i] = {group_parities(column), column};
+  end
+
+  // Each subset extends a smaller one by its highest qubit
+  for (genvar s = 0; s < SUBSETS; s++) begin : g_flip
+    logic [23:0] signs;
+
+    if (s < 7) begin : g_single
+      assign signs = start_signs ^ qubit_column[s];
+    end else begin : g_larger
+      assign signs = g_flip[subset_rest(s)].signs ^ qubit_column[subset_last(s)];
     end
   end
 
-  // Pair parities, reused by the triples
-  logic [15:0] pair_parity [GEN_WEIGHT][GEN_WEIGHT];
+  // The gain is the weight before the flip less the weight after it, so within
+  // one size the lightest result wins. Its complement is the score.
+  logic [WEIGHT_BITS-1:0]         weight_before;
+  logic [SUBSETS*WEIGHT_BITS-1:0] subset_scores;
 
-  for (genvar i = 0; i < GEN_WEIGHT; i++) begin : g_pair_first
-    for (genvar k = 0; k < GEN_WEIGHT; k++) begin : g_pair_second
-      if (k > i) begin : g_used
-        assign pair_parity[i][k] = qubit_column[i] ^ qubit_column[k];
-      end else begin : g_unused
-        assign pair_parity[i][k] = '0;
-      end
-    end
+  assign weight_before = count_ones(start_signs);
+
+  for (genvar s = 0; s < SUBSETS; s++) begin : g_score
+    assign subset_scores[WEIGHT_BITS*s +: WEIGHT_BITS] = ~count_ones(g_flip[s].signs);
   end
 
-  logic [SUBSETS*GAIN_BITS-1:0] subset_gains;
+  logic [GROUPS*WEIGHT_BITS-1:0] group_scores;
+  logic [GROUPS*LOCAL_BITS-1:0]  group_locals;
 
-  for (genvar s = 0; s < SUBSETS; s++) begin : g_subset
-    logic [15:0] parity;
-
-    if (subset_size(s) == 1) begin : g_single
-      assign parity = qubit_column[subset_member(s, 0)];
-    end else if (subset_size(s) == 2) begin : g_double
-      assign parity = pair_parity[subset_member(s, 0)][subset_member(s, 1)];
-    end else begin : g_triple
-      assign parity = pair_parity[subset_member(s, 0)][subset_member(s, 1)] ^ qubit_column[subset_member(s, 2)];
-    end
-
-    assign subset_gains[GAIN_BITS*s +: GAIN_BITS] = subset_gain(parity, parity_signs);
-  end
-
-  logic                         group_valid;
-  logic [7:0]                   group_generator;
-  logic [SUBSETS*GAIN_BITS-1:0] group_gains;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      group_valid     <= 1'b0;
-      group_generator <= '0;
-      group_gains     <= '0;
-    end else begin
-      group_valid     <= parity_valid & !flush;
-      group_generator <= parity_generator;
-      group_gains     <= subset_gains;
-    end
-  end
-
-  // ==========================================================================
-  // E4: best gain of each group, scaled to a key
-  // ==========================================================================
-
-  // Within one subset size the key order is the gain order
-  logic [GROUPS*KEY_BITS-1:0] group_keys;
-  logic [GROUPS*2-1:0]        group_locals;
-
+  // The second of a pair wins only with a strictly higher score
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [GAIN_BITS-1:0]      best_gain;
-    logic [1:0]                best_local;
-    logic signed [KEY_BITS-1:0] wide_gain;
-    logic signed [KEY_BITS-1:0] triple_gain;
+    localparam int FIRST = group_first(g);
 
-    score_max_tree #(
-      .COUNT      (group_count(g)),
-      .KEY_BITS   (GAIN_BITS),
-      .INDEX_BITS (2)
-    ) u_tree (
-      .keys       (group_gains[GAIN_BITS*group_first(g) +: GAIN_BITS*group_count(g)]),
-      .valid      ({group_count(g){1'b1}}),
-      .best_key   (best_gain),
-      .best_index (best_local)
-    );
+    logic [WEIGHT_BITS-1:0] first_score;
+    logic [WEIGHT_BITS-1:0] second_score;
+    logic                   second_wins;
 
-    // Key = gain x 6 / size
-    assign wide_gain   = {{(KEY_BITS-GAIN_BITS){best_gain[GAIN_BITS-1]}}, best_gain};
-    assign triple_gain = wide_gain + (wide_gain <<< 1);
+    assign first_score = subset_scores[WEIGHT_BITS*FIRST +: WEIGHT_BITS];
 
-    if (g < 2) begin : g_single
-      assign group_keys[KEY_BITS*g +: KEY_BITS] = triple_gain <<< 1;
-    end else if (g < 8) begin : g_double
-      assign group_keys[KEY_BITS*g +: KEY_BITS] = triple_gain;
-    end else begin : g_triple
-      assign group_keys[KEY_BITS*g +: KEY_BITS] = wide_gain <<< 1;
+    if (group_count(g) > 1) begin : g_pair
+      assign second_score = subset_scores[WEIGHT_BITS*(FIRST+1) +: WEIGHT_BITS];
+      assign second_wins  = second_score > first_score;
+    end else begin : g_single
+      assign second_score = '0;
+      assign second_wins  = 1'b0;
     end
 
-    assign group_locals[2*g +: 2] = best_local;
+    assign group_scores[WEIGHT_BITS*g +: WEIGHT_BITS] = second_wins ? second_score : first_score;
+    assign group_locals[g]                            = second_wins;
   end
 
-  logic                       merge_valid;
-  logic [7:0]                 merge_generator;
-  logic [GROUPS*KEY_BITS-1:0] merge_keys;
-  logic [GROUPS*2-1:0]        merge_locals;
+  logic                          merge_valid;
+  logic [7:0]                    merge_generator;
+  logic [WEIGHT_BITS-1:0]        merge_weight;
+  logic [GROUPS*WEIGHT_BITS-1:0] merge_scores;
+  logic [GROUPS*LOCAL_BITS-1:0]  merge_locals;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       merge_valid     <= 1'b0;
       merge_generator <= '0;
-      merge_keys      <= '0;
+      merge_weight    <= '0;
+      merge_scores    <= '0;
       merge_locals    <= '0;
     end else begin
-      merge_valid     <= group_valid & !flush;
-      merge_generator <= group_generator;
-      merge_keys      <= group_keys;
+      merge_valid     <= parity_valid & !flush;
+      merge_generator <= parity_generator;
+      merge_weight    <= weight_before;
+      merge_scores    <= group_scores;
       merge_locals    <= group_locals;
     end
   end
 
   // ==========================================================================
-  // E5: groups 0-7 and 8-15 merged, group 16 passed on
+  // E4: best subset and gain of each size
   // ==========================================================================
 
-  logic [MERGE_TREES*KEY_BITS-1:0] tree_keys;
-  logic [MERGE_TREES*5-1:0]        tree_groups;
-  logic [MERGE_TREES*2-1:0]        tree_locals;
+  // Groups are aligned, so group and position join to the index
+  logic [SIZES*GAIN_BITS-1:0]  size_gains;
+  logic [SIZES*INDEX_BITS-1:0] size_indices;
 
-  for (genvar t = 0; t < 2; t++) begin : g_merge
-    logic [2:0] best_group;
+  for (genvar z = 0; z < SIZES; z++) begin : g_size
+    localparam int FIRST = size_group(z);
+    localparam int COUNT = size_groups(z);
+    localparam int BITS  = size_group_bits(z);
+
+    logic [WEIGHT_BITS-1:0] best_score;
+    logic [BITS-1:0]        best_group;
+    logic [LOCAL_BITS-1:0]  best_local;
+    logic [LOCAL_BITS-1:0]  locals [COUNT];
 
     score_max_tree #(
-      .COUNT      (8),
-      .KEY_BITS   (KEY_BITS),
-      .INDEX_BITS (3)
+      .COUNT      (COUNT),
+      .KEY_BITS   (WEIGHT_BITS),
+      .INDEX_BITS (BITS)
     ) u_tree (
-      .keys       (merge_keys[KEY_BITS*8*t +: KEY_BITS*8]),
-      .valid      (8'hff),
-      .best_key   (tree_keys[KEY_BITS*t +: KEY_BITS]),
+      .keys       (merge_scores[WEIGHT_BITS*FIRST +: WEIGHT_BITS*COUNT]),
+      .best_key   (best_score),
       .best_index (best_group)
     );
 
-    assign tree_groups[5*t +: 5] = {2'(t), best_group};
-    assign tree_locals[2*t +: 2] = merge_locals[2*(8*t+best_group) +: 2];
+    for (genvar g = 0; g < COUNT; g++) begin : g_local
+      assign locals[g] = merge_locals[LOCAL_BITS*(FIRST+g) +: LOCAL_BITS];
+    end
+
+    assign best_local = locals[best_group];
+
+    assign size_gains[GAIN_BITS*z +: GAIN_BITS]     = {1'b0, merge_weight} - {1'b0, ~best_score};
+    assign size_indices[INDEX_BITS*z +: INDEX_BITS] = INDEX_BITS'({best_group, best_local});
   end
 
-  assign tree_keys[KEY_BITS*2 +: KEY_BITS] = merge_keys[KEY_BITS*16 +: KEY_BITS];
-  assign tree_groups[10 +: 5]              = 5'd16;
-  assign tree_locals[4 +: 2]               = merge_locals[32 +: 2];
-
-  logic                            final_valid;
-  logic [7:0]                      final_generator;
-  logic [MERGE_TREES*KEY_BITS-1:0] final_keys;
-  logic [MERGE_TREES*5-1:0]        final_groups;
-  logic [MERGE_TREES*2-1:0]        final_locals;
+  logic                        final_valid;
+  logic [7:0]                  final_generator;
+  logic [SIZES*GAIN_BITS-1:0]  final_gains;
+  logic [SIZES*INDEX_BITS-1:0] final_indices;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       final_valid     <= 1'b0;
       final_generator <= '0;
-      final_keys      <= '0;
-      final_groups    <= '0;
-      final_locals    <= '0;
+      final_gains     <= '0;
+      final_indices   <= '0;
     end else begin
       final_valid     <= merge_valid & !flush;
       final_generator <= merge_generator;
-      final_keys      <= tree_keys;
-      final_groups    <= tree_groups;
-      final_locals    <= tree_locals;
+      final_gains     <= size_gains;
+      final_indices   <= size_indices;
     end
   end
 
   // ==========================================================================
-  // E6: best subset, written to the key flops and the score table
+  // E5: keys of the three sizes compared
   // ==========================================================================
 
-  logic [1:0] best_tree;
-  logic [4:0] best_group;
-  logic [1:0] best_local;
+  // Key = gain x 6 / size
+  logic signed [KEY_BITS-1:0]  size_keys [SIZES];
+  logic [GEN_WEIGHT-1:0]       size_qubits [SIZES];
 
-  score_max_tree #(
-    .COUNT      (MERGE_TREES),
-    .KEY_BITS   (KEY_BITS),
-    .INDEX_BITS (2)
-  ) u_final (
-    .keys       (final_keys),
-    .valid      (3'b111),
-    .best_key   (score_key),
-    .best_index (best_tree)
-  );
+  for (genvar z = 0; z < SIZES; z++) begin : g_key
+    logic signed [KEY_BITS-1:0] gain;
+    logic signed [KEY_BITS-1:0] triple_gain;
+    logic [INDEX_BITS-1:0]      index;
 
-  assign best_group = final_groups[5*best_tree +: 5];
-  assign best_local = final_locals[2*best_tree +: 2];
+    assign gain        = KEY_BITS'($signed(final_gains[GAIN_BITS*z +: GAIN_BITS]));
+    assign triple_gain = gain + (gain <<< 1);
+    assign index       = final_indices[INDEX_BITS*z +: INDEX_BITS];
 
-  // Group and position to qubit mask
-  always_comb begin
-    score_subset = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int l = 0; l < group_count(g); l++) begin
-        if (best_group == 5'(g) && best_local == 2'(l)) begin
-          score_subset = subset_qubits(group_first(g) + l);
+    if (z == 0) begin : g_single
+      assign size_keys[z] = triple_gain <<< 1;
+    end else if (z == 1) begin : g_double
+      assign size_keys[z] = triple_gain;
+    end else begin : g_triple
+      assign size_keys[z] = gain <<< 1;
+    end
+
+    always_comb begin
+      size_qubits[z] = '0;
+      for (int n = 0; n < size_count(z); n++) begin
+        if (index == INDEX_BITS'(n)) begin
+          size_qubits[z] = subset_qubits(size_first(z) + n);
         end
       end
     end
   end
 
-  assign score_write     = final_valid & !flush;
-  assign score_generator = final_generator;
+  // Equal keys go to the smaller subset
+  logic single_wins;
+  logic pair_wins;
 
-  assign busy = read_valid | gather_valid | parity_valid | group_valid | merge_valid | final_valid;
+  logic [KEY_BITS-1:0]   best_key;
+  logic [GEN_WEIGHT-1:0] best_qubits;
+
+  assign single_wins = (size_keys[0] >= size_keys[1]) && (size_keys[0] >= size_keys[2]);
+  assign pair_wins   = size_keys[1] >= size_keys[2];
+
+  always_comb begin
+    if (single_wins) begin
+      best_key    = size_keys[0];
+      best_qubits = size_qubits[0];
+    end else if (pair_wins) begin
+      best_key    = size_keys[1];
+      best_qubits = size_qubits[1];
+    end else begin
+      best_key    = size_keys[2];
+      best_qubits = size_qubits[2];
+    end
+  end
+
+  logic                  write_valid;
+  logic [7:0]            write_generator;
+  logic [KEY_BITS-1:0]   write_key;
+  logic [GEN_WEIGHT-1:0] write_subset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid     <= 1'b0;
+      write_generator <= '0;
+      write_key       <= '0;
+      write_subset    <= '0;
+    end else begin
+      write_valid     <= final_valid & !flush;
+      write_generator <= final_generator;
+      write_key       <= best_key;
+      write_subset    <= best_qubits;
+    end
+  end
+
+  // ==========================================================================
+  // E6: key to the key flops and the score table
+  // ==========================================================================
+
+  // One spare cycle keeps the write at the sixth cycle after the issue
+  logic                  score_valid;
+  logic [7:0]            score_index;
+  logic [KEY_BITS-1:0]   score_value;
+  logic [GEN_WEIGHT-1:0] score_qubits;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      score_valid  <= 1'b0;
+      score_index  <= '0;
+      score_value  <= '0;
+      score_qubits <= '0;
+    end else begin
+      score_valid  <= write_valid & !flush;
+      score_index  <= write_generator;
+      score_value  <= write_key;
+      score_qubits <= write_subset;
+    end
+  end
+
+  assign score_write     = score_valid & !flush;
+  assign score_generator = score_index;
+  assign score_key       = score_value;
+  assign score_subset    = score_qubits;
+
+  assign busy = read_valid | parity_valid | merge_valid | final_valid | write_valid | score_valid;
 
 endmodule

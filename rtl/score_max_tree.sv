@@ -1,5 +1,5 @@
 // ============================================================================
-// score_max_tree.sv          maximum of signed keys, lowest index wins
+// score_max_tree.sv          maximum of unsigned scores, lowest index wins
 // ============================================================================
 
 module score_max_tree #(
@@ -8,53 +8,53 @@ module score_max_tree #(
   parameter int INDEX_BITS = 3
 ) (
   input  logic [COUNT*KEY_BITS-1:0] keys,
-  input  logic [COUNT-1:0]          valid,
   output logic [KEY_BITS-1:0]       best_key,
   output logic [INDEX_BITS-1:0]     best_index
 );
 
-  function automatic int tree_levels(int count);
-    int levels;
-    levels = 0;
-    while ((1 << levels) < count) begin
-      levels++;
+  logic [KEY_BITS-1:0] key [COUNT];
+  logic [COUNT-1:0]    wins;
+
+  for (genvar n = 0; n < COUNT; n++) begin : g_key
+    assign key[n] = keys[n*KEY_BITS +: KEY_BITS];
+  end
+
+  // From the top bit down, a one in any remaining score drops the zeros
+  logic [COUNT-1:0] alive [KEY_BITS+1];
+
+  assign alive[KEY_BITS] = '1;
+
+  for (genvar b = KEY_BITS - 1; b >= 0; b--) begin : g_bit
+    logic [COUNT-1:0] plane;
+    logic [COUNT-1:0] ones;
+
+    for (genvar n = 0; n < COUNT; n++) begin : g_entry
+      assign plane[n] = key[n][b];
     end
-    return levels;
-  endfunction
 
-  localparam int LEVELS = tree_levels(COUNT);
-  localparam int WIDTH  = 1 << LEVELS;
+    assign ones        = alive[b+1] & plane;
+    assign best_key[b] = |ones;
+    assign alive[b]    = best_key[b] ? ones : alive[b+1];
+  end
 
-  // Heap order: node n has children 2n and 2n+1, leaves sit at WIDTH..2*WIDTH-1
-  logic signed [KEY_BITS-1:0] node_key   [1:2*WIDTH-1];
-  logic [INDEX_BITS-1:0]      node_index [1:2*WIDTH-1];
-  logic                       node_valid [1:2*WIDTH-1];
-
-  // Leaves
-  for (genvar leaf = 0; leaf < WIDTH; leaf++) begin : g_leaf
-    if (leaf < COUNT) begin : g_used
-      assign node_key[WIDTH+leaf]   = keys[leaf*KEY_BITS +: KEY_BITS];
-      assign node_index[WIDTH+leaf] = INDEX_BITS'(leaf);
-      assign node_valid[WIDTH+leaf] = valid[leaf];
-    end else begin : g_pad
-      assign node_key[WIDTH+leaf]   = '0;
-      assign node_index[WIDTH+leaf] = '0;
-      assign node_valid[WIDTH+leaf] = 1'b0;
+  // Lowest remaining index
+  always_comb begin
+    wins = '0;
+    for (int n = COUNT - 1; n >= 0; n--) begin
+      if (alive[0][n]) begin
+        wins    = '0;
+        wins[n] = 1'b1;
+      end
     end
   end
 
-  // Inner nodes: the right (higher index) child wins only when strictly greater
-  for (genvar node = 1; node < WIDTH; node++) begin : g_node
-    logic right_wins;
-
-    assign right_wins = node_valid[2*node+1] & (!node_valid[2*node] | (node_key[2*node+1] > node_key[2*node]));
-
-    assign node_key[node]   = right_wins ? node_key[2*node+1] : node_key[2*node];
-    assign node_index[node] = right_wins ? node_index[2*node+1] : node_index[2*node];
-    assign node_valid[node] = node_valid[2*node] | node_valid[2*node+1];
+  always_comb begin
+    best_index = '0;
+    for (int n = 0; n < COUNT; n++) begin
+      if (wins[n]) begin
+        best_index = best_index | INDEX_BITS'(n);
+      end
+    end
   end
-
-  assign best_key   = node_key[1];
-  assign best_index = node_index[1];
 
 endmodule
