@@ -6,7 +6,8 @@ qdec integration notes
 =======
 
 The qdec block is one flat hard macro on ASAP7 that uses metal layers M1 to M7 only. Its core is
-178.20 x 178.20 um. It abuts the readout aggregator and the Pauli-frame tracker on its south edge,
+200.99 x 201.42 um in a die of 205.31 x 205.74 um (run 7 of the run table). The outline is fixed
+at RTL freeze. It abuts the readout aggregator and the Pauli-frame tracker on its south edge,
 takes syndrome rounds from the aggregator and sends corrections to the tracker. The processor
 carries eight instances. The ports, packets and
 registers are specified in the qdec interface datasheet.

@@ -33,7 +33,7 @@ main figures are given in the following table.
    * - Size
      - about 50,000 standard cells without buffers and ties, and 10 SRAM macros
    * - Core outline
-     - 178.20 x 178.20 um at 46% starting utilization
+     - 200.99 x 201.42 um at 46% starting utilization (run 7, not yet frozen)
    * - Metal stack
      - M1 to M7, supply pins on M7
    * - Test
@@ -698,11 +698,12 @@ again.
 ------------
 
 The outline is near-square at a starting utilization of 46% (macros and standard cells over the
-core). The standard cells are estimated at 6,800 um2, from about 10,500 scan flip-flops of 0.365 um2
-and 39,500 other cells of 0.075 um2 on average. With 7,759 um2 of macros the core needs 14,560 /
-0.46 = 31,650 um2, or 177.9 um on a side. Rounded to 660 rows of 0.27 um and 3,300 sites of
-0.054 um, the core is 178.20 x 178.20 um (31,755 um2, 45.8%). The outline is fixed at RTL freeze
-from the cell area of the synthesized netlist.
+core). The floorplan script sizes it from the synthesized netlist, with the scan flip-flops in. The
+plan estimated 6,800 um2 of standard cells and a core of 178.20 x 178.20 um. The synthesized
+netlist of run 7 in the run table has 10,818 um2 of standard cells, so with 7,759 um2 of macros
+the core needs 18,577 / 0.46 = 40,385 um2. Rounded to 746 rows of 0.27 um and 3,722 sites of
+0.054 um, the core is 200.99 x 201.42 um (40,483 um2, 45.9%), and the die adds 2.16 um on every
+side. The outline is fixed at RTL freeze from the cell area of the synthesized netlist.
 
 10.2 Macro placement
 --------------------
@@ -725,7 +726,7 @@ west edge, all in MY with their pins toward the lanes. That column is 46.8 + 4 x
 167.4 um high. The check-list and mask tables stand at the north edge in the middle, facing each
 other across the candidate evaluator (MY and R0). The check-to-generator, generator-qubit and score
 tables stand on the east edge in R0, facing the argmax and flip sequencer, in a column of 84.0 +
-42.0 + 42.0 + 2 x 2.16 = 172.3 um. Both columns fit in the core height of 178.20 um. Above L = 4 the
+42.0 + 42.0 + 2 x 2.16 = 172.3 um. Both columns fit in the core height of 201.42 um. Above L = 4 the
 message memories take a second column. The configuration path from the south strip to the table
 macros is pipelined and carries no functional path. The following sketch shows the plan.
 

@@ -1,0 +1,102 @@
+==========
+Run table
+==========
+
+Every run of the flow that decided something is listed below, with its record. Timing is from the
+placed report at the slow corner (setup) and the fast corner (hold) with ideal clocks and wires
+estimated from placement. Overflow is the share of routing tiles that global placement estimated
+as overflowed. No run has reached routing yet, so there is no DRC count. Area is standard cells
+plus 7,759 um2 of macros, and cells are those of the placed design without taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 14 9 10 8 9 6 10 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - 1
+     - 6c866ab
+     - synthesis
+     - -468 (no wires)
+     - -25,177
+     - -
+     - -
+     - -
+     - 19,861
+     - 96,673
+     - 001-first-synthesis
+   * - 2
+     - 6c866ab
+     - floorplan, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 002-floorplan-exceptions
+   * - 3
+     - e43b20d
+     - bench only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 003-bench-message-epoch
+   * - 4
+     - eea9f23 (before fixes)
+     - placement, checks failed
+     - -710.4 (-87.0 without scan ports)
+     - -4,015.7
+     - -11.2
+     - 0.36%
+     - -
+     - 21,005
+     - 94,026
+     - 004-first-placement
+   * - 5
+     - eea9f23
+     - placement
+     - -82.9
+     - -2,174.3
+     - -10.4
+     - not kept
+     - -
+     - 21,015
+     - 94,147
+     - 005-second-placement
+   * - 6
+     - 2889dfd
+     - placement
+     - -22.0
+     - -179.2
+     - -10.9
+     - 0.41%
+     - -
+     - 20,115
+     - 81,452
+     - 006-smaller-units
+   * - 7
+     - 3cf4c64
+     - placement
+     - +28.0
+     - 0
+     - -11.1
+     - 0.19%
+     - -
+     - 18,602
+     - 67,541
+     - 007-evaluator-cut
