@@ -315,51 +315,65 @@ evaluations, which rests on the analysis above. The link carries 4 ingress and 8
 words per round, about 1% of its capacity at this interval.
 
 
-5 Units and estimated sizes
-===========================
+5 Units and sizes
+=================
 
-The top level instantiates the units in the following table. The cell counts are estimates without
-buffers and ties, and the first synthesis replaces them.
+The top level instantiates the units in the following table. The estimates are the plan's, and
+the synthesized counts are from a hierarchical synthesis of the RTL of run 7 (commit 3cf4c64),
+without buffers and ties. Flat synthesis of the same RTL gives 63,235 cells, because it merges
+logic across the units.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 58 22
+   :widths: 20 50 15 15
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Estimate
+     - Synthesized
    * - ``reset_sync`` (x2)
      - reset synchronizer of each domain
+     - 10
      - 10
    * - ``link_unit``
      - two asynchronous FIFOs of 16 x 64 bits with their framers, ``packet_parser``,
        ``egress_packer``, ``config_engine`` with the control registers
      - 6,500
+     - 7,308
    * - ``bp_stage``
-     - ``bp_control``, iteration and step control, schedule read, hazard stall, early stop
+     - ``bp_control``, iteration and step control, schedule read, hazard stall, early stop, and
+       the 192 syndrome bits
      - 1,500
+     - 6,741
    * -
      - four ``check_lane`` units (Q = P - R, min1 and min2, signs, normalized R, new P)
      - 7,200
+     - 3,357
    * -
      - ``posterior_store``, 28 banks of 16 x 7 bits with pending bits, read and write crossbars,
-       and the 192 syndrome bits
+       and the qubit updates
      - 13,000
+     - 27,228
    * - ``round_handoff``
      - hand-off register of about 600 bits behind a clock gate
      - 700
+     - 1,827
    * - ``ssf_stage``
      - ``candidate_evaluator``, 63 subset keys of one generator per cycle
      - 8,000
+     - 9,286
    * -
      - ``score_argmax``, 192 keys of 8 bits in flip-flops and a pipelined maximum
      - 5,500
+     - 7,186
    * -
      - ``flip_sequencer``, correction, syndrome, issued-in-burst bitmap, flip loop
      - 6,000
+     - 7,661
    * - total
      -
      - about 48,400
+     - 70,604
 
 The memory wrappers (``sram_*``), ``clock_gate`` and ``sync_cell`` hold the macros, the ICG cells
 and the synchronizers. The lane count L is the sizing parameter. It sets the number of lanes, banks
