@@ -1336,6 +1336,7 @@ module qdec_tb;
   task automatic test_ties();
     configure("x", "config.hex");
     run_workload("x", "ties");
+    test_lowest_triple();
     configure("x", "config_saturation.hex");
     run_workload("x", "saturation");
   endtask
@@ -1363,6 +1364,56 @@ module qdec_tb;
       fail("x_conflict/short expects no round with the bank conflict bit");
     end
     run_workload("x_conflict", "short");
+  endtask
+
+  // ==========================================================================
+  // Test: lowest triple of a generator
+  // ==========================================================================
+
+  // The first flip of x/short round 6 takes generator 124 with the triple in its qubit slots
+  // 2, 3 and 6, and no other subset of it reaches that key. Moving these slots to 0, 1 and 2
+  // makes the triple subset 28, the lowest one, and the reference model gives the shipped
+  // answer for this order. No shipped round flips a triple of the first triple group.
+  localparam int TRIPLE_ROUND     = 6;
+  localparam int TRIPLE_GENERATOR = 124;
+  localparam int TRIPLE_MOVE [7]  = '{3, 4, 0, 1, 5, 6, 2};
+
+  function automatic int submit_entry_write(input int table_id, input int address);
+    logic [63:0] words[$];
+    int          per;
+    per = entry_words(table_id);
+    words.push_back(request_header(PKT_WRITE, table_id, address, 0, per));
+    for (int w = 0; w < per; w++) begin
+      words.push_back(table_image[table_id][address][64 * w +: 64]);
+    end
+    return submit(words);
+  endfunction
+
+  task automatic test_lowest_triple();
+    logic [255:0] qubits;
+    logic [255:0] masks;
+    load_rounds("x", "short");
+    if (round_count <= TRIPLE_ROUND || answers_mem[8 * TRIPLE_ROUND][31:24] == 8'd0) begin
+      fail($sformatf("x/short round %0d is missing or makes no flip", TRIPLE_ROUND));
+    end
+
+    // qubit slots of one generator moved
+    qubits = '0;
+    masks  = '0;
+    for (int i = 0; i < 7; i++) begin
+      qubits[9 * TRIPLE_MOVE[i] +: 9] = table_image[TABLE_GEN_QUBITS][TRIPLE_GENERATOR][9 * i +: 9];
+      for (int j = 0; j < 16; j++) begin
+        masks[7 * j + TRIPLE_MOVE[i]] = table_image[TABLE_QUBIT_MASK][TRIPLE_GENERATOR][7 * j + i];
+      end
+    end
+    table_image[TABLE_GEN_QUBITS][TRIPLE_GENERATOR] = qubits;
+    table_image[TABLE_QUBIT_MASK][TRIPLE_GENERATOR] = masks;
+    void'(submit_entry_write(int'(TABLE_GEN_QUBITS), TRIPLE_GENERATOR));
+    void'(submit_entry_write(int'(TABLE_QUBIT_MASK), TRIPLE_GENERATOR));
+
+    void'(submit_round(TRIPLE_ROUND, next_tag(), $sformatf("x/short round %0d, triple moved to the first slots",
+                                                           TRIPLE_ROUND)));
+    drain(20000.0, "lowest triple");
   endtask
 
   // ==========================================================================

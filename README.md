@@ -36,7 +36,8 @@ database and no full sign-off run exist yet, so none of these figures is signed 
 | Metal layers | M1 to M7 only | flow limited to M7; seven-layer technology has no M8, V7, V8, M9 | run 7, target check; no GDS yet |
 | Static IR drop | 3% per rail | not run | needs the routed database |
 | Bench | self-checking, all runs pass | 11 of 11 runs pass | `signoff --only bench`, 3cf4c64 |
-| Mutants | 26 of 30 and 14 of 20 caught | bars met (PASS), 4 survivors listed below | `signoff --only mutants`, 3cf4c64 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 caught, 3 survivors listed below | `signoff --only mutants`, RTL of 3cf4c64 |
+| Coverage | 90% of lines and branches | 100% and 100%, three exclusions | `signoff --only coverage`, RTL of 3cf4c64 |
 
 ## Status
 
@@ -63,12 +64,15 @@ Open:
 - Clock trees, routing, GDS and a full `signoff run` are not done, so hold repair, IR drop, DRC,
   LVS, antennas, the layer check on the GDS, track use, coverage in CI and RTL freeze are open.
   `make signoff` does not yet build past placement. The block is not signed off.
-- Coverage was 99.66% of lines and 99.38% of branches before the size cuts, with three
-  exclusions; it is to run in CI from RTL freeze on.
-- Mutant survivors: 5 (reset value of `macro_step`, reloaded before use), 14 (a constant bit in
-  `score_max_tree`), 92 (lost reset of `read_slot_bank`, reloaded every cycle) and 104 (the reset
-  term of a packet parser clock-gate enable). The bars are met, and 14 and 104 still need a better
-  test.
+- Coverage reaches 100% of lines (1,240) and branches (474) with three exclusions, measured with
+  `signoff --only coverage` on the RTL of 3cf4c64 and the bench of the next commits. It is to run
+  in CI from RTL freeze on.
+- Mutant survivors: 5 (reset value of `macro_step`), 92 (lost reset of `read_slot_bank`) and 104
+  (the reset term of a packet parser clock-gate enable). For each, the reasoning that no port
+  sequence can expose it is in the commit that added the `ties` triple test, which now catches
+  survivor 14. That test depends on round 6 of the x/short case set making a triple flip of
+  generator 124, and it would no longer reach survivor 14 if the cases were generated again with
+  another seed. This weakness is not yet guarded by a check.
 - Figures that rest on the macros' typical-only views (macro timing, power) are estimates.
 
 ## Build and test
