@@ -78,7 +78,7 @@ check-targets-fault: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-check bench mutants place early check-targets check-targets-fault
+test: model-check bench mutants coverage place early check-targets check-targets-fault
 
 # ----------------------------------------------------------------------------
 # Full sign-off

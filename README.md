@@ -65,8 +65,8 @@ Open:
   LVS, antennas, the layer check on the GDS, track use, coverage in CI and RTL freeze are open.
   `make signoff` does not yet build past placement. The block is not signed off.
 - Coverage reaches 100% of lines (1,240) and branches (474) with three exclusions, measured with
-  `signoff --only coverage` on the RTL of 3cf4c64 and the bench of the next commits. It is to run
-  in CI from RTL freeze on.
+  `signoff --only coverage` on the RTL of 3cf4c64 and the bench of the next commits. It runs in
+  CI already, ahead of RTL freeze.
 - Mutant survivors: 5 (reset value of `macro_step`), 92 (lost reset of `read_slot_bank`) and 104
   (the reset term of a packet parser clock-gate enable). For each, the reasoning that no port
   sequence can expose it is in the commit that added the `ties` triple test, which now catches
@@ -84,7 +84,7 @@ OpenROAD-flow-scripts is the process kit.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it): model self-tests, bench, mutants, synthesis to placement, `signoff run --early` on the placed database, floorplan and scan target checks, and the target check on a bad input |
+| `make test` | the continuous-integration run (`.ci/run` calls it): model self-tests, bench, mutants, coverage, synthesis to placement, `signoff run --early` on the placed database, floorplan and scan target checks, and the target check on a bad input |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make place` | synthesis, floorplan and placement through `flow/Makefile`; each stage is redone when the content of its inputs changes |
