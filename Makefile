@@ -13,7 +13,7 @@ PLACED    := $(RESULTS)/3_place.odb
 FAULT_DIR := $(BUILD)/flow/check_targets
 
 .PHONY: all test cases model-check schedules bench mutants coverage synth floorplan place \
-        early check-targets check-targets-fault picture signoff clean
+        size early check-targets check-targets-fault picture signoff clean
 
 all: place
 
@@ -52,6 +52,9 @@ coverage:
 synth floorplan place picture:
 	$(FLOW) $@
 
+size: place
+	$(SIGNOFF) run $(CONFIG) --only size --out $(BUILD)/signoff/size
+
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out $(BUILD)/signoff/early
 
@@ -78,7 +81,7 @@ check-targets-fault: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-check bench mutants coverage place early check-targets check-targets-fault
+test: model-check bench mutants coverage place size early check-targets check-targets-fault
 
 # ----------------------------------------------------------------------------
 # Full sign-off

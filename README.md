@@ -29,6 +29,7 @@ database and no full sign-off run exist yet, so none of these figures is signed 
 | Link port budgets | 900 ps in, 800 ps out | constrained through `at_mean_arrival`; `signoff run --early` sdc check passed | run 7 |
 | Round interval | at most 2,000 core cycles | 1,240 (`FIGURE round_cycles`) | bench, commit 3cf4c64 |
 | Size | about 50,000 cells without buffers and ties | 63,235 logic cells (70,043 with buffers, ties and macros at synthesis) | run 7; open miss |
+| Size ceiling of the sign-off size check | 1.5 x 66,700 cells in the synthesized netlist | 70,033 (PASS) | `signoff --only size`, run 7 |
 | SRAM macros | ten at L = 4 | ten | run 7 |
 | SLVT share | at most 32% of instances | 14.6% | run 7, placed |
 | Outline | near-square, 46% starting utilization | core 200.99 x 201.42 um, 45.9% | run 7, floorplan |
@@ -84,7 +85,7 @@ OpenROAD-flow-scripts is the process kit.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it): model self-tests, bench, mutants, coverage, synthesis to placement, `signoff run --early` on the placed database, floorplan and scan target checks, and the target check on a bad input |
+| `make test` | the continuous-integration run (`.ci/run` calls it): model self-tests, bench, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, and the target check on a bad input |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make place` | synthesis, floorplan and placement through `flow/Makefile`; each stage is redone when the content of its inputs changes |
