@@ -74,6 +74,8 @@ Open:
   survivor 14. That test depends on round 6 of the x/short case set making a triple flip of
   generator 124, and it would no longer reach survivor 14 if the cases were generated again with
   another seed. This weakness is not yet guarded by a check.
+- The block is one flat level with no hardened partition, so flat timing across a hierarchy does
+  not apply to it.
 - Figures that rest on the macros' typical-only views (macro timing, power) are estimates.
 
 ## Build and test
