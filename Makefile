@@ -12,7 +12,8 @@ RESULTS   := $(BUILD)/flow/results/asap7/qdec/base
 PLACED    := $(RESULTS)/3_place.odb
 FAULT_DIR := $(BUILD)/flow/check_targets
 
-.PHONY: all test cases model-check schedules bench mutants coverage synth floorplan place \
+.PHONY: all test cases model-check schedules bench xprop mutants coverage synth floorplan place \
+        cts grt route final \
         size early check-targets check-targets-fault picture signoff clean
 
 all: place
@@ -45,11 +46,15 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
+# Four-state reset check in Icarus, on the RTL and on two faulted copies
+xprop:
+	$(PYTHON) scripts/xprop.py --faults --build $(BUILD)/xprop
+
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
 
-synth floorplan place picture:
+synth floorplan place cts grt route final picture:
 	$(FLOW) $@
 
 size: place
@@ -81,7 +86,7 @@ check-targets-fault: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-check bench mutants coverage place size early check-targets check-targets-fault
+test: model-check bench xprop mutants coverage place size early check-targets check-targets-fault
 
 # ----------------------------------------------------------------------------
 # Full sign-off

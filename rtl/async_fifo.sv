@@ -63,7 +63,7 @@ module async_fifo #(
 
     clock_gate u_gate (
       .clk         (write_clk),
-      .enable      (write_fire && write_pointer[3:0] == w),
+      .enable      (write_fire && write_pointer[3:0] == 4'(w)),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );

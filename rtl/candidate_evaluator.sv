@@ -37,20 +37,24 @@ module candidate_evaluator
   // Subset and group tables
   // ==========================================================================
 
-  // Singles, then pairs, then triples, each in lexicographic order
+  // Singles, then pairs, then triples, each in lexicographic order. The
+  // function returns once at its end, since Icarus fails on a return from
+  // inside nested loops.
   function automatic logic [GEN_WEIGHT-1:0] subset_qubits(int subset);
     int count;
+    logic [GEN_WEIGHT-1:0] qubits;
     count = 0;
+    qubits = '0;
     for (int i = 0; i < GEN_WEIGHT; i++) begin
       if (count == subset) begin
-        return GEN_WEIGHT'(1 << i);
+        qubits = GEN_WEIGHT'(1 << i);
       end
       count++;
     end
     for (int i = 0; i < GEN_WEIGHT; i++) begin
       for (int k = i + 1; k < GEN_WEIGHT; k++) begin
         if (count == subset) begin
-          return GEN_WEIGHT'((1 << i) | (1 << k));
+          qubits = GEN_WEIGHT'((1 << i) | (1 << k));
         end
         count++;
       end
@@ -59,13 +63,13 @@ module candidate_evaluator
       for (int k = i + 1; k < GEN_WEIGHT; k++) begin
         for (int m = k + 1; m < GEN_WEIGHT; m++) begin
           if (count == subset) begin
-            return GEN_WEIGHT'((1 << i) | (1 << k) | (1 << m));
+            qubits = GEN_WEIGHT'((1 << i) | (1 << k) | (1 << m));
           end
           count++;
         end
       end
     end
-    return '0;
+    return qubits;
   endfunction
 
   function automatic int subset_index(logic [GEN_WEIGHT-1:0] qubits);
@@ -302,7 +306,10 @@ module candidate_evaluator
     if (s < 7) begin : g_single
       assign signs = start_signs ^ qubit_column[s];
     end else begin : g_larger
-      assign signs = g_flip[subset_rest(s)].signs ^ qubit_column[subset_last(s)];
+      // Icarus takes no function call as a scope index
+      localparam int REST = subset_rest(s);
+
+      assign signs = g_flip[REST].signs ^ qubit_column[subset_last(s)];
     end
   end
 

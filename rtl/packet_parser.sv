@@ -168,7 +168,7 @@ module packet_parser
           if (fifo_read) begin
             words_left <= words_left - 16'd1;
           end else if (words_left == 16'd0) begin
-            state <= read_after_skip ? READ : HEADER;
+            state <= parse_state_t'(read_after_skip ? READ : HEADER);
           end
         end
 
