@@ -775,8 +775,10 @@ integration notes give the exact order.
 
 The product drops M8 and M9, so signals and the grid share M1 to M7, and the chip feeds the grid on
 M7. The seven-layer set-up is made at build time by a script from the installed kit. It removes M8,
-V7, V8 and M9 from the technology LEF and the extraction rules and changes nothing else, so the
-kit's decks still apply. Signals route on M2 to M7. The grid has the layers of the following table.
+V7, V8 and M9 from the technology LEF, the extraction rules and the layer maps, together with V9 and
+the pad layer above M9, which are left with no layer below them and stopped track assignment of the
+detailed router (run 8). It changes nothing else, so the kit's decks still apply. Signals route on
+M2 to M7. The grid has the layers of the following table.
 
 .. list-table::
    :header-rows: 1
@@ -795,22 +797,23 @@ kit's decks still apply. Signals route on M2 to M7. The grid has the layers of t
    * - M5
      - vertical
      - 0.12
-     - 2.16
+     - 10.8 (2.16 over macros)
      - straps, joined to M2 and to the macros' M4 rails
    * - M6
      - horizontal
      - 0.288
-     - 4.32
+     - 10.8
      - straps
    * - M7
      - vertical
-     - 0.576
-     - 8.64
+     - 0.544
+     - 21.6
      - straps over the full core height, the block's supply pins
 
-Each pitch holds one VDD and one VSS strap. The grid takes about 11% of the M5 tracks and 13% of the
-M6 and M7 tracks, and the routed database reports the use of every layer by signal and by power.
-The routed GDS must hold no shape on M8, V7, V8 or M9.
+Each pitch holds one VDD and one VSS strap. Outside the macros the grid covers about 2% of M5 and 5%
+of M6 and M7, and the routed database reports the use of every layer by signal and by power. The
+routed GDS must hold no shape on M8, V7, V8 or M9. The drop budget behind these pitches is derived
+in the power grid script.
 
 The static IR drop is at most 3% per rail, which is 21 mV on VDD and 21 mV on VSS at the nominal
 0.7 V. The drop is computed at the typical corner with the activity of the sustained workload and

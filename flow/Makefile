@@ -11,6 +11,7 @@ PYTHON_EXE ?= python3
 SDC        ?= $(FLOW_DIR)/constraints/qdec.sdc
 
 STAMPS   := $(BUILD)/stamps
+LATER_THAN_FLOORPLAN := place cts grt route final
 RESULTS  := $(BUILD)/results/asap7/qdec/base
 REPORTS  := $(BUILD)/reports/asap7/qdec/base
 PLATFORM := $(BUILD)/platform/asap7
@@ -27,8 +28,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=8 \
          DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all platform synth floorplan place picture clean FORCE
-all: place
+.PHONY: all platform synth floorplan place cts grt route final picture clean FORCE
+all: final
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -50,11 +51,19 @@ KIT_FILES    = $(shell find -L $(KIT) -type f -not -path '*/openlane/*' | sort)
 SYNTH_FILES  = $(STAMPS)/platform.hash $(FLOW_DIR)/config.mk $(RTL_FILES) $(SDC) $(FLOW_DIR)/scan_swap.tcl
 FLOOR_FILES  = $(STAMPS)/synth.hash $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl io_pins.tcl macro_place.tcl pdn.tcl)
 PLACE_FILES  = $(STAMPS)/floorplan.hash $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_connect.tcl report_place.tcl)
+CTS_FILES    = $(STAMPS)/place.hash $(addprefix $(FLOW_DIR)/,back.mk cts.tcl)
+GRT_FILES    = $(STAMPS)/cts.hash $(addprefix $(FLOW_DIR)/,route.mk grt_layers.tcl route.tcl)
+ROUTE_FILES  = $(STAMPS)/grt.hash
+FINAL_FILES  = $(STAMPS)/route.hash $(FLOW_DIR)/final.tcl
 
 $(eval $(call content_hash,platform,$(FLOW_DIR)/setup_stack.py $(KIT_FILES),$(KIT)))
 $(eval $(call content_hash,synth,$(SYNTH_FILES),$(DONT_USE)))
 $(eval $(call content_hash,floorplan,$(FLOOR_FILES),))
 $(eval $(call content_hash,place,$(PLACE_FILES),))
+$(eval $(call content_hash,cts,$(CTS_FILES),))
+$(eval $(call content_hash,grt,$(GRT_FILES),))
+$(eval $(call content_hash,route,$(ROUTE_FILES),))
+$(eval $(call content_hash,final,$(FINAL_FILES),))
 
 # ----------------------------------------------------------------------------
 # Seven-layer platform
@@ -71,7 +80,7 @@ $(STAMPS)/platform.done: $(STAMPS)/platform.hash
 
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/platform.done
-	rm -f $(RESULTS)/clock_period.txt $(STAMPS)/floorplan.done $(STAMPS)/place.done
+	rm -f $(RESULTS)/clock_period.txt $(addprefix $(STAMPS)/,$(addsuffix .done,floorplan $(LATER_THAN_FLOORPLAN)))
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap run
 	touch $@
@@ -82,7 +91,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/platform.done
 
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
-	rm -f $(STAMPS)/place.done
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,$(LATER_THAN_FLOORPLAN)))
 	$(ORFS) do-floorplan
 	touch $@
 
@@ -92,15 +101,45 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
 
 place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,cts grt route final))
 	$(ORFS) do-place
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_6_place_timing run
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair (cts.tcl), global route, detailed route and fill,
+# final report and GDS
+# ----------------------------------------------------------------------------
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,grt route final))
+	$(ORFS) do-cts
+	touch $@
+
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,route final))
+	$(ORFS) do-5_1_grt
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	rm -f $(STAMPS)/final.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 
-PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
 picture:
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
 	        QDEC_PICTURE_ODB=$(PICTURE_ODB) QDEC_PICTURE=$(BUILD)/qdec_layout.png run

@@ -1,5 +1,5 @@
 # ============================================================================
-# back.mk          clock tree, routing and finishing settings
+# back.mk          clock tree and timing repair
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -25,15 +25,3 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the step from global-route estimates to extracted parasitics
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-export POST_GLOBAL_ROUTE_TCL = $(QDEC_FLOW)/route.tcl
-
-# ----------------------------------------------------------------------------
-# Final report
-# ----------------------------------------------------------------------------
-
-export POST_FINAL_REPORT_TCL = $(QDEC_FLOW)/final.tcl

@@ -80,8 +80,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export TNS_END_PERCENT        = 100
 
+# One free site beside each cell in legalization: the first routing trial
+# (run 8) lost most of its detailed-route time to M2 end-of-line conflicts
+# between the pins of abutting cells
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 export POST_GLOBAL_PLACE_TCL = $(QDEC_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(QDEC_FLOW)/place_connect.tcl
 export QDEC_SCAN_CHAINS      = 16
 export QDEC_LINK_SCAN_CHAINS = 2
 export QDEC_CHAIN_MAP        = $(REPORTS_DIR)/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+include $(QDEC_FLOW)/back.mk
+include $(QDEC_FLOW)/route.mk

@@ -1,39 +1,6 @@
 # ============================================================================
-# route.tcl          top cut via and timing after global route
+# route.tcl          timing after global route
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Via above the top routing layer
-# ----------------------------------------------------------------------------
-
-# The seven-layer stack keeps the cut V9 and the layer Pad above M7 but no via
-# across them, and the track assignment of detailed_route then crashes on the
-# M7 straps (signal 11 in FlexTAWorker::initFixedObjs). A via no wider than an
-# M7 wire is declared for that cut. Nothing routes above MAX_ROUTING_LAYER.
-set tech  [[ord::get_db] getTech]
-set top   [$tech findLayer $::env(MAX_ROUTING_LAYER)]
-set cut   [$top getUpperLayer]
-set above [expr {$cut eq "NULL" ? "NULL" : [$cut getUpperLayer]}]
-if {$above ne "NULL"} {
-  set covered 0
-  foreach via [$tech getVias] {
-    foreach box [$via getBoxes] {
-      if {[$box getTechLayer] eq $cut} {
-        set covered 1
-      }
-    }
-  }
-  if {!$covered} {
-    set half_width [expr {[$top getWidth] / 2}]
-    set half_cut   [expr {[$cut getWidth] / 2}]
-    set via [odb::dbTechVia_create $tech "VIA_[$top getName]_[$above getName]"]
-    odb::dbBox_create $via $top   -$half_width -$half_cut $half_width $half_cut
-    odb::dbBox_create $via $cut   -$half_cut -$half_cut $half_cut $half_cut
-    odb::dbBox_create $via $above -$half_cut -$half_cut $half_cut $half_cut
-    $via setDefault
-    puts "route: via [$via getName] declared for [$cut getName]"
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Slack and clocks at each corner

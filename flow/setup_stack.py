@@ -9,7 +9,9 @@ import shutil
 import sys
 from pathlib import Path
 
-REMOVED = ("M8", "V7", "V8", "M9")
+# V9 and Pad lie above M9 and are left with nothing to join: track assignment
+# crashes on a cut layer above the top routing layer that has no via.
+REMOVED = ("M8", "V7", "V8", "M9", "V9", "Pad")
 NAMES_REMOVED = re.compile(r"(?<![A-Za-z0-9_])(" + "|".join(REMOVED) + r")(?![A-Za-z0-9_])")
 TEXT_LIMIT = 32 * 1024 * 1024
 
