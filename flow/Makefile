@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 SDC        ?= $(FLOW_DIR)/constraints/qdec.sdc
 
 STAMPS   := $(BUILD)/stamps
-LATER_THAN_FLOORPLAN := place cts grt route final
+LATER_THAN_FLOORPLAN := place cts grt route eco final
 RESULTS  := $(BUILD)/results/asap7/qdec/base
 REPORTS  := $(BUILD)/reports/asap7/qdec/base
 PLATFORM := $(BUILD)/platform/asap7
@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=8 \
          DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all platform synth floorplan place cts grt route final picture clean FORCE
+.PHONY: all platform synth floorplan place cts grt route eco final picture clean FORCE
 all: final
 
 # ----------------------------------------------------------------------------
@@ -54,7 +54,8 @@ PLACE_FILES  = $(STAMPS)/floorplan.hash $(addprefix $(FLOW_DIR)/,scan_stitch.tcl
 CTS_FILES    = $(STAMPS)/place.hash $(addprefix $(FLOW_DIR)/,back.mk cts.tcl)
 GRT_FILES    = $(STAMPS)/cts.hash $(addprefix $(FLOW_DIR)/,route.mk grt_layers.tcl route.tcl)
 ROUTE_FILES  = $(STAMPS)/grt.hash
-FINAL_FILES  = $(STAMPS)/route.hash $(FLOW_DIR)/final.tcl
+ECO_FILES    = $(STAMPS)/route.hash $(FLOW_DIR)/eco.tcl
+FINAL_FILES  = $(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl
 
 $(eval $(call content_hash,platform,$(FLOW_DIR)/setup_stack.py $(KIT_FILES),$(KIT)))
 $(eval $(call content_hash,synth,$(SYNTH_FILES),$(DONT_USE)))
@@ -63,6 +64,7 @@ $(eval $(call content_hash,place,$(PLACE_FILES),))
 $(eval $(call content_hash,cts,$(CTS_FILES),))
 $(eval $(call content_hash,grt,$(GRT_FILES),))
 $(eval $(call content_hash,route,$(ROUTE_FILES),))
+$(eval $(call content_hash,eco,$(ECO_FILES),))
 $(eval $(call content_hash,final,$(FINAL_FILES),))
 
 # ----------------------------------------------------------------------------
@@ -101,36 +103,44 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
 
 place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
-	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,cts grt route final))
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,cts grt route eco final))
 	$(ORFS) do-place
 	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_6_place_timing run
 	touch $@
 
 # ----------------------------------------------------------------------------
 # Clock trees and repair (cts.tcl), global route, detailed route and fill,
-# final report and GDS
+# ECO, final report and GDS
 # ----------------------------------------------------------------------------
 
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
-	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,grt route final))
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,grt route eco final))
 	$(ORFS) do-cts
 	touch $@
 
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
-	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,route final))
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,route eco final))
 	$(ORFS) do-5_1_grt
 	touch $@
 
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
-	rm -f $(STAMPS)/final.done
+	rm -f $(addprefix $(STAMPS)/,$(addsuffix .done,eco final))
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Last fixes on the routed database: eco.tcl reads 5_3_fillcell.odb and
+# writes 5_route.odb, which the finishing steps read
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(STAMPS)/final.done
+	$(ORFS) RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	touch $@
+
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
