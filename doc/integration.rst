@@ -6,8 +6,8 @@ qdec integration notes
 =======
 
 The qdec block is one flat hard macro on ASAP7 that uses metal layers M1 to M7 only. Its core is
-200.99 x 201.42 um in a die of 205.31 x 205.74 um (run 7 of the run table). The outline is fixed
-at RTL freeze. It abuts the readout aggregator and the Pauli-frame tracker on its south edge,
+200.988 x 201.420 um in a die of 205.308 x 205.740 um (42,240 um2), fixed at RTL freeze (commit
+4b317a9). Runs 9 and 10 of the run table were routed in this outline. It abuts the readout aggregator and the Pauli-frame tracker on its south edge,
 takes syndrome rounds from the aggregator and sends corrections to the tracker. The processor
 carries eight instances. The ports, packets and
 registers are specified in the qdec interface datasheet.
@@ -123,7 +123,7 @@ the M7 pins comes on top of the block's 3% and must be budgeted at chip level.
 
 The block uses M1 to M7 only. The chip omits M8 and M9, and the block's seven-layer set-up removes
 M8, V7, V8 and M9 (GDS layers 80, 75, 85 and 90) from the kit's technology LEF and extraction rules
-at build time and changes nothing else. The routed GDS holds no shape on those layers, and the
+at build time, with V9 and the pad layer above them, and changes nothing else. The routed GDS holds no shape on those layers, and the
 kit's decks apply unchanged. Chip integration uses the same set-up, so that the block's abstract and
 the chip's technology agree.
 
@@ -131,8 +131,11 @@ the chip's technology agree.
 7 Hand-off views
 ================
 
-The Makefile builds the views of the following table from a clean checkout and the installed tools.
-None of them is kept in the repository.
+The views of the following table are to be built by the Makefile from a clean checkout and the
+installed tools, and none of them is kept in the repository. At present ``make final`` writes the
+GDS, the final netlist, one SPEF from the flow's extraction and the SDC of the flow
+(``build/flow/results/asap7/qdec/base/6_final.*``). The LEF abstract, the Liberty views and a SPEF
+for each corner are not built yet.
 
 .. list-table::
    :header-rows: 1

@@ -40,6 +40,7 @@ proc port_needs_buffer {bterm} {
 }
 
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 set added {}
@@ -51,23 +52,29 @@ foreach bterm [$block getBTerms] {
   set name   [$bterm getName]
   set index  [llength $added]
   set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
-  set output [odb::dbNet_create $block "port_net_$index"]
+  set inner  [odb::dbNet_create $block "port_net_$index"]
 
-  $bterm disconnect
-  $bterm connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  # The port keeps its net, which may carry the port's own name, so that the
+  # written netlist joins no internal net to the port. Driver and loads move
+  # to the new net ahead of the buffer.
+  $inner setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
 
   # The buffer starts at the pin and is legalized below
-  set pin_box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  lappend added [list $buffer $net $output]
-  puts $report [format "%-16s port_buffer_%-3d on %s" $name $index [$net getName]]
+  lappend added [list $buffer $inner $net]
+  puts $report [format "%-16s port_buffer_%-3d from %s" $name $index [$net getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -92,17 +99,24 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing from the new guides
 # ----------------------------------------------------------------------------
 
-foreach entry $added {
-  foreach net [lrange $entry 1 2] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# Detailed routing around the old wires stopped with DRT-1231 (a pin without
+# an access point) on a flip-flop that the ECO did not touch. Every signal and
+# clock wire is therefore removed, and the whole block is routed again from
+# the incremental global route, which differs from the stage's own only on
+# the changed nets.
 global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts $report "wires removed from $rerouted nets"
 
 set drt_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]

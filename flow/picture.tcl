@@ -131,6 +131,58 @@ foreach inst [$block getInsts] {
   paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] [unit_colour $inst]
 }
 
+# ----------------------------------------------------------------------------
+# Upper-layer signal wires of a routed database, blended over the cells
+# ----------------------------------------------------------------------------
+
+proc blend {x0 y0 x1 y1 colour weight} {
+  global row scale width height die
+  set px0 [expr {max(0, int(($x0 - [$die xMin]) * $scale))}]
+  set px1 [expr {min($width - 1, int(($x1 - [$die xMin]) * $scale))}]
+  set py0 [expr {max(0, int(($y0 - [$die yMin]) * $scale))}]
+  set py1 [expr {min($height - 1, int(($y1 - [$die yMin]) * $scale))}]
+  for {set y $py0} {$y <= $py1} {incr y} {
+    set line $row([expr {$height - 1 - $y}])
+    for {set x $px0} {$x <= $px1} {incr x} {
+      set mixed {}
+      foreach old [lindex $line $x] new $colour {
+        lappend mixed [expr {int($old + ($new - $old) * $weight)}]
+      }
+      lset line $x $mixed
+    }
+    set row([expr {$height - 1 - $y}]) $line
+  }
+}
+
+set wire_colour {255 255 255}
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $decoder begin [$net getWire]
+  set layer ""
+  set last  ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $path_codes} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne "" && $layer in {M6 M7}} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        blend [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] \
+          $wire_colour 0.3
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+}
+
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
