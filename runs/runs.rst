@@ -2,11 +2,13 @@
 Run table
 ==========
 
-Every run of the flow that decided something is listed below, with its record. Timing is from the
-placed report at the slow corner (setup) and the fast corner (hold) with ideal clocks and wires
-estimated from placement. Overflow is the share of routing tiles that global placement estimated
-as overflowed. No run has reached routing yet, so there is no DRC count. Area is standard cells
-plus 7,759 um2 of macros, and cells are those of the placed design without taps.
+Every run of the flow that decided something is listed below, with its record. Up to run 7,
+timing is from the placed report at the slow corner (setup) and the fast corner (hold) with ideal
+clocks and wires estimated from placement, and overflow is the share of routing tiles that global
+placement estimated as overflowed. From run 9 on, timing is the sign-off command's, with extracted
+parasitics and propagated clocks, overflow is global route's, and DRC is the count of the kit's
+deck beyond the stock markers. Area is standard cells plus 7,759 um2 of macros, and cells are
+those of the placed or routed design without taps and fillers.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +102,36 @@ plus 7,759 um2 of macros, and cells are those of the placed design without taps.
      - 18,602
      - 67,541
      - 007-evaluator-cut
+   * - 8
+     - c67a1f1 (run 5 netlist)
+     - detailed route, stopped
+     - -0.1 (global route)
+     - -0.1
+     - +14.9 (global route)
+     - 0
+     - -
+     - -
+     - -
+     - 008-back-end-trial
+   * - 9
+     - 62fb53c
+     - GDS, full sign-off
+     - +1.0
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 20,083
+     - 83,088
+     - 009-first-routed-block
+   * - 10
+     - abe7008
+     - ECO on run 9, GDS, full sign-off
+     - +7.2
+     - 0
+     - -0.19
+     - 0
+     - 0
+     - 20,084
+     - 83,098
+     - 010-port-buffer-eco

@@ -8,50 +8,64 @@ word and a 400-bit correction on the egress stream. Every code table is loaded t
 The block is one flat level on ASAP7 with metal M1 to M7 only, with `core_clk` at 850 MHz and
 `link_clk` at 500 MHz, ten SRAM macros and full scan in 16 chains.
 
-![Placed layout, coloured by unit](runs/qdec_place.png)
+![Routed layout, coloured by unit](runs/qdec_route.png)
 
-The picture shows run 7 after placement (205 x 206 um die): macros in grey, BP stage in the west
-(posterior store orange, lanes yellow, control red), flip sequencer green, candidate evaluator
-light blue, score argmax dark blue, link unit lavender, hand-off pink, and the stream pins on the
-south edge in red.
+The picture shows the routed block of run 10 (205 x 206 um die): macros in grey, BP stage in the
+west (posterior store orange, lanes yellow, control red), flip sequencer green, candidate evaluator
+light blue, score argmax dark blue, link unit lavender, hand-off pink, the stream pins on the south
+edge in red, and the signal wires on M6 and M7 blended in white. It is drawn by `flow/picture.tcl`
+(`make picture`).
 
 ## Targets and results
 
-Figures are from run 7 of `runs/runs.rst` (commit 3cf4c64, placed database, slow corner for
-setup, ideal clocks and wires estimated from placement), unless the row says otherwise. No routed
-database and no full sign-off run exist yet, so none of these figures is signed off.
+Figures are from the full `signoff run` of run 10 in `runs/runs.rst` (commit abe7008, routed
+database with parasitics extracted by the sign-off command), unless the row says otherwise.
+The run ended `SIGNOFF FAIL qdec (not signed off): 27 passed; failed: slack`, on one hold path at FF that misses by 0.19 ps and is now listed in `signoff/pending`. The block is not signed off.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | worst slack +28.0 ps, TNS 0 | run 7, placed |
-| `link_clk` setup at SS | 2.0 ns, 60 ps uncertainty | worst slack +465.0 ps | run 7, placed |
-| Hold at SS and FF | 8 ps uncertainty | +11.6 ps at SS, -11.1 ps at FF before the clock tree | run 7, placed; no hold repair yet |
-| Link port budgets | 900 ps in, 800 ps out | constrained through `at_mean_arrival`; `signoff run --early` sdc check passed | run 7 |
-| Round interval | at most 2,000 core cycles | 1,240 (`FIGURE round_cycles`) | bench, commit 3cf4c64 |
-| Size | about 50,000 cells without buffers and ties | 63,235 logic cells (70,043 with buffers, ties and macros at synthesis) | run 7; open miss |
-| Size ceiling of the sign-off size check | 1.5 x 66,700 cells in the synthesized netlist | 70,033 (PASS) | `signoff --only size`, run 7 |
-| SRAM macros | ten at L = 4 | ten | run 7 |
-| SLVT share | at most 32% of instances | 14.6% | run 7, placed |
-| Outline | near-square, 46% starting utilization | core 200.99 x 201.42 um, 45.9% | run 7, floorplan |
-| Scan | full scan, 16 chains | 16 chains of 587 to 806 flip-flops, each in one clock domain | run 7, target check |
-| Metal layers | M1 to M7 only | flow limited to M7; seven-layer technology has no M8, V7, V8, M9 | run 7, target check; no GDS yet |
-| Static IR drop | 3% per rail | not run | needs the routed database |
-| Bench | self-checking, all runs pass | 11 of 11 runs pass | `signoff --only bench`, 3cf4c64 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 caught, 3 survivors listed below | `signoff --only mutants`, RTL of 3cf4c64 |
-| Coverage | 90% of lines and branches | 100% and 100%, three exclusions | `signoff --only coverage`, RTL of 3cf4c64 |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | +7.2 ps worst slack, TNS 0 | sign-off slack, func |
+| `link_clk` and scan shift setup | 2.0 ns and 10 ns | met in both modes; shift setup +139 ps at SS | sign-off slack |
+| Hold at SS and FF | 8 ps uncertainty | +26.2 ps at SS; **-0.19 ps at FF** on one scan input, in both modes (open miss) | sign-off slack, func and shift |
+| Link port budgets | 900 ps in, 800 ps out | constrained from the registers' mean clock arrival; port skew 19 ps | sign-off sdc, clocks |
+| Clocks | one tree each, macros on the register tree | `core_clk` insertion 364 ps mean at SS, skew 74 ps over 11,279 registers (16.8 ps for `link_clk`) | sign-off clocks; layout report |
+| Round interval | at most 2,000 core cycles | 1,240 (`FIGURE round_cycles`) | sign-off bench |
+| Size | about 50,000 cells without buffers and ties | 63,235 logic cells | sign-off size; open miss |
+| Size ceiling of the sign-off size check | 1.5 x 66,700 cells in the synthesized netlist | 70,033 | sign-off size |
+| SRAM macros | ten at L = 4 | ten | sign-off macros |
+| SLVT share | at most 32% of instances | 12.3% of 83,098 cells | layout report |
+| Outline | near-square, 46% starting utilization | die 205.308 x 205.740 um, core 200.988 x 201.420 um, 45.9% at the floorplan, 49.6% cells and macros over the core routed | floorplan report, layout report |
+| Scan | full scan, 16 chains | 16 chains of 587 to 806 flip-flops, each in one clock domain, all shifted in the final netlist | scan shift check |
+| Metal layers | M1 to M7 only | no shape on M8, V7, V8, M9 or V9 in the GDS; no wire above M7 | layer check, layout report, sign-off routing |
+| Static IR drop | 3% per rail | 1.90% (13.3 mV) | sign-off ir |
+| DRC and LVS | kit deck, no error beyond a stock block's | 0 violations beyond the stock markers, LVS clean (macros as black boxes), 0 router violations | sign-off drc, lvs |
+| Power | on the workload | 62.8 mW, of which 44.2 mW in the macros (typical-only macro views) | sign-off power |
+| Bench | self-checking, all runs pass | 11 of 11 runs, also on both netlists from four starts | sign-off bench, gatesim |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 caught, 3 survivors listed below | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100%, three exclusions | sign-off coverage |
+| Four-state reset check | no control output unknown after reset | passes, and fails on two faulted copies | `make xprop` |
 
 ## Status
 
+RTL freeze: the RTL of commit 4b317a9 is frozen. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 Closed, in this repository:
 
-- The specification, interface datasheet, design review table (R1 to R15 with their tests) and
-  integration notes in `doc/`.
+- The specification, interface datasheet, design review table and integration notes in `doc/`.
 - The reference model and schedule builder in `model/`, with generated cases in `tests/cases/`.
 - The full-size RTL at L = 4 with all ten macros, and the self-checking testbench with 11 runs.
-  Sign-off's bench and mutant checks pass and run in CI.
-- The flow through placement at 850 MHz: seven-layer set-up, synthesis, scan swap, floorplan with
-  macros, pins and power grid by script, scan stitching and placement. Placed setup at the slow
-  corner is met (run 7). `signoff run --early` and the project's target check pass in CI.
+- The flow from synthesis to GDS (`make final`): seven-layer set-up, synthesis, scan swap,
+  floorplan with macros, pins and power grid by script, scan stitching, placement, clock trees
+  with the macro clock pins on the register tree, hold repair at FF with 15 ps of margin, global
+  and detailed routing on M2 to M7, filler cells, an ECO stage that buffers the scan outputs, the
+  final report and the GDS. Each stage is redone when the content of its inputs changes.
+- The project's own checks: scan shift through every chain (`make scan-shift`), the GDS layer
+  check (`make layer-check`), the layout report with track use, SLVT share, outline and clock
+  arrival (`make layout-report`) and the four-state reset check (`make xprop`). Each is shown to
+  fail on a bad input in `make test`.
+- The `make signoff` target, which builds the block and runs `signoff run signoff/qdec.toml` and
+  the own checks (see Open for how far it was run).
 
 Open:
 
@@ -62,39 +76,48 @@ Open:
   not done. Listed in `signoff/pending`.
 - Synthesis uses the RTL's own `clock_gate` instances (658 ICG cells) and not Yosys's `clockgate`
   pass. Listed in `signoff/pending`.
-- Clock trees, routing, GDS and a full `signoff run` are not done, so hold repair, IR drop, DRC,
-  LVS, antennas, the layer check on the GDS, track use, coverage in CI and RTL freeze are open.
-  `make signoff` does not yet build past placement. The block is not signed off.
-- Coverage reaches 100% of lines (1,240) and branches (474) with three exclusions, measured with
-  `signoff --only coverage` on the RTL of 3cf4c64 and the bench of the next commits. It runs in
-  CI already, ahead of RTL freeze.
+- Timing margins are thin: setup +7.2 ps at SS and hold +26.2 ps at SS but -0.19 ps at FF on one scan input (`u_ssf.u_argmax.g_key[47].level[6]` to `u_bp.u_store.g_bank[27]` word 5, SI). Run 9 had +1.0 ps setup and +0.4 ps hold before the port-buffer ECO rerouted every wire. The hold miss is listed in `signoff/pending`, and a hold buffer by ECO on this database is the next step.
+- `make signoff` was not run as one command. Its parts (`make final`, `signoff run --record` and
+  the own checks) were run one by one on the build of runs 9 and 10, whose stages were up to date,
+  and not from a clean checkout. CI builds a clean checkout through placement only. A second
+  clean build to GDS, in another folder, was stopped in detailed routing; its iteration 0 already
+  differed from run 9's (12,323 against 19,277 violations at 90%), for a reason not found, so a
+  build in another folder may not repeat this layout exactly. Runs in one folder at 8 threads did
+  repeat it.
+- The hand-off LEF abstract, the Liberty views and a SPEF for each corner are not built yet.
 - Mutant survivors: 5 (reset value of `macro_step`), 92 (lost reset of `read_slot_bank`) and 104
   (the reset term of a packet parser clock-gate enable). For each, the reasoning that no port
   sequence can expose it is in the commit that added the `ties` triple test, which now catches
   survivor 14. That test depends on round 6 of the x/short case set making a triple flip of
   generator 124, and it would no longer reach survivor 14 if the cases were generated again with
   another seed. This weakness is not yet guarded by a check.
+- The own checks have known limits: the scan shift check runs without delays and in two-state
+  Verilator with two random starts (a four-state Icarus run is an option), the four-state reset
+  check has RTL `if` statements that read X as false and does not exercise back-pressure, and the
+  track-use figures count one track for each wire.
 - The block is one flat level with no hardened partition, so flat timing across a hierarchy does
   not apply to it.
-- Figures that rest on the macros' typical-only views (macro timing, power) are estimates.
+- Figures that rest on the macros' typical-only views (macro timing, power, IR drop) are estimates.
 
 ## Build and test
 
 Required tools, as installed on the build machine: `signoff` (the sign-off command, required:
-only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with OpenROAD and Yosys,
-Verilator, Python 3 with NumPy, GNU make and coreutils. The ASAP7 platform of
-OpenROAD-flow-scripts is the process kit.
+only its SIGNOFF PASS signs the block off), OpenROAD-flow-scripts with OpenROAD, Yosys and
+KLayout, Verilator, Icarus Verilog 13, Python 3 with NumPy and the KLayout module, GNU make and
+coreutils. The ASAP7 platform of OpenROAD-flow-scripts is the process kit.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it): model self-tests, bench, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, and the target check on a bad input |
+| `make test` | the continuous-integration run (`.ci/run` calls it): model self-tests, bench, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer and SLVT checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
-| `make place` | synthesis, floorplan and placement through `flow/Makefile`; each stage is redone when the content of its inputs changes |
-| `make picture` | the layout picture of the placed database |
+| `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
+| `make place`, `make final` | the flow through `flow/Makefile` to placement, or to the routed database and GDS (about 1 h 45 min at 8 threads); each stage is redone when the content of its inputs changes |
+| `make scan-shift`, `make layer-check`, `make layout-report` | the own checks on the routed block |
+| `make picture` | the layout picture of the routed database |
 | `make schedules` | the schedule builder for L = 3 to 6 (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make signoff` | the whole sign-off run (not yet complete, see Status) |
+| `make signoff` | `make final`, then `signoff run signoff/qdec.toml` and the own checks; it fails if any of them fails |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing in it is committed.
 
