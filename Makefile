@@ -138,14 +138,21 @@ test: model-check bench xprop mutants coverage place size early check-targets ch
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the routed block, then runs the sign-off command and the project's
-# own checks. Each runs even when an earlier one fails, and the target fails
-# if any did.
+# Rebuilds the routed block, then runs the sign-off command, the project's own
+# checks and the hand-off views. Each runs even when an earlier one fails, and
+# the target fails if any did.
 signoff: final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec || status=1; \
 	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report || status=1; \
+	$(MAKE) --no-print-directory handoff-views handoff-check-fault || status=1; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include flow/handoff.mk
+
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/checks $(BUILD)/xprop
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/checks $(BUILD)/xprop $(BUILD)/handoff

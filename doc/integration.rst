@@ -131,32 +131,43 @@ the chip's technology agree.
 7 Hand-off views
 ================
 
-The views of the following table are to be built by the Makefile from a clean checkout and the
-installed tools, and none of them is kept in the repository. At present ``make final`` writes the
-GDS, the final netlist, one SPEF from the flow's extraction and the SDC of the flow
-(``build/flow/results/asap7/qdec/base/6_final.*``). The LEF abstract, the Liberty views and a SPEF
-for each corner are not built yet.
+``make handoff`` builds the routed block and writes its views to ``build/handoff/``, and
+``make signoff`` writes them after the sign-off run. None of them is kept in the repository. The
+views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 25 75
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``qdec.gds``
      - routed layout, layers up to M7, streamed with the platform's layer map
-   * - LEF
+   * - ``qdec.lef``
      - abstract on the seven-layer technology, with the pins of section 2, the M7 supply pins and
        obstructions on M1 to M7
-   * - Liberty
-     - timing model at SS, TT and FF, each written in a session with only that corner loaded and
-       from constraints without a driving cell on the clock ports
-   * - netlist
+   * - ``qdec_SS.lib``, ``qdec_TT.lib``, ``qdec_FF.lib``
+     - timing model of the functional mode, each written in a session with only that corner loaded
+       and without a driving cell on the clock ports
+   * - ``qdec.v``
      - final Verilog netlist with scan
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
+   * - ``qdec.spef``
+     - extracted parasitics, which serve every corner because the kit's extraction rules have one
+   * - ``qdec_func.sdc``, ``qdec_shift.sdc``
      - constraints of the functional and the scan shift mode, in ps and fF
+   * - ``setup_stack.py``
+     - seven-layer set-up script
+
+The views are checked when they are written: every file present, every port of the netlist in
+each Liberty and in the abstract, and no abstract shape above M7. ``make handoff-check-fault``
+shows that the check fails on an abstract with an M8 shape.
+
+The following limits of the views are known. The timing models carry the block's own derates (5%
+on cells, 10% on macros), so a chip that applies derates to the model counts them twice. Their
+``area`` is the sum of the cell areas (19,909 um2 on run 10), not the die, and the supply pins are written
+as plain input pins. The scan ports keep their arcs with ``scan_en`` low, and no model of the shift
+mode is written. The abstract has no antenna data. The constraints read the port-budget helper of
+the sign-off command (``/opt/signoff/sdc.tcl``), which must be installed where they are read.
 
 The seven-layer set-up script is handed over with the views, so that the chip builds the same
 technology files from its own installed kit.

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl          port buffers on the routed database
+# eco.tcl          port buffers and timing repair, routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,6 +8,38 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(QDEC_PORT_BUFFER)]
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+
+proc slack_lines {report label} {
+  foreach {corner kind} {slow max slow min fast max fast min} {
+    puts $report [format "%-6s %-4s %-3s worst slack %8.1f ps  total negative slack %10.1f ps" \
+      $label $corner $kind [sta::worst_slack -corner $corner -$kind] \
+      [sta::total_negative_slack -corner $corner -$kind]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed block
+# ----------------------------------------------------------------------------
+
+# Via resistances of the platform's RC set-up, in ohms a cut, since the
+# technology LEF gives none. The kit's extraction rules have one corner, so
+# the same SPEF is read for both.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+slack_lines $report before
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 
 # ----------------------------------------------------------------------------
 # Outputs driven straight from logic
@@ -78,13 +110,44 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Legalization of the new cells alone
+# Timing repair
 # ----------------------------------------------------------------------------
 
-set new_cells [lmap entry $added {lindex $entry 0}]
+# Margins in ps past the SDC's uncertainty, against the slack that a full
+# reroute moves. Runs 9 and 10 of the run table, the same placement routed
+# twice, differed by 6.2 ps in setup at SS and 0.6 ps in hold at FF. Setup is
+# repaired by sizing alone, so that no net is split.
+set setup_margin 10
+set hold_margin  8
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+slack_lines $report repair
+
+# ----------------------------------------------------------------------------
+# Legalization of the new and resized cells alone
+# ----------------------------------------------------------------------------
+
+set changed {}
+set changed_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    dict set changed_names $name 1
+    puts $report [format "added    %-48s %s" $name [[$inst getMaster] getName]]
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    dict set changed_names $name 1
+    puts $report [format "resized  %-48s %s to %s" $name [dict get $before $name] \
+      [[$inst getMaster] getName]]
+  }
+}
+puts $report "cells added or resized [llength $changed]"
+
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -103,10 +166,11 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Detailed routing around the old wires stopped with DRT-1231 (a pin without
-# an access point) on a flip-flop that the ECO did not touch. Every signal and
-# clock wire is therefore removed, and the whole block is routed again from
-# the incremental global route, which differs from the stage's own only on
-# the changed nets.
+# an access point) on a flip-flop that the ECO did not touch, and with guides
+# left on the changed nets alone it began with 3.2 million violations, since
+# the router laid new wires over the kept ones. Every signal and clock wire is
+# therefore removed, and the whole block is routed again from the incremental
+# global route, which differs from the stage's own only on the changed nets.
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
