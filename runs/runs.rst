@@ -135,3 +135,25 @@ those of the placed or routed design without taps and fillers.
      - 20,084
      - 83,098
      - 010-port-buffer-eco
+   * - 11
+     - e5a4da8
+     - ECO on run 9, GDS, full sign-off
+     - +20.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 20,084
+     - 83,101
+     - 011-timing-eco
+   * - 12
+     - e5a4da8, clean clone
+     - make signoff, SIGNOFF PASS
+     - +20.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 20,084
+     - 83,101
+     - 012-clean-signoff

@@ -10,7 +10,7 @@ The block is one flat level on ASAP7 with metal M1 to M7 only, with `core_clk` a
 
 ![Routed layout, coloured by unit](runs/qdec_route.png)
 
-The picture shows the routed block of run 10 (205 x 206 um die): macros in grey, BP stage in the
+The picture shows the routed block of run 11 (205 x 206 um die): macros in grey, BP stage in the
 west (posterior store orange, lanes yellow, control red), flip sequencer green, candidate evaluator
 light blue, score argmax dark blue, link unit lavender, hand-off pink, the stream pins on the south
 edge in red, and the signal wires on M6 and M7 blended in white. It is drawn by `flow/picture.tcl`
@@ -18,22 +18,33 @@ edge in red, and the signal wires on M6 and M7 blended in white. It is drawn by 
 
 ## Targets and results
 
-Figures are from the full `signoff run` of run 10 in `runs/runs.rst` (commit abe7008, routed
-database with parasitics extracted by the sign-off command), unless the row says otherwise.
-The run ended `SIGNOFF FAIL qdec (not signed off): 27 passed; failed: slack`, on one hold path at FF that misses by 0.19 ps and is now listed in `signoff/pending`. The block is not signed off.
+Figures are from the full `signoff run` of run 11 in `runs/runs.rst` (flow of commit e5a4da8,
+ECO stage on run 9's routed database, parasitics extracted by the sign-off command), unless the
+row says otherwise. Every check passed in that run except slack, which failed only because two
+hold rows in `signoff/pending` no longer matched a miss. With the rows removed (commit 3a4369c),
+`signoff run --only slack` passed 42 of 42 items.
+
+`make signoff` was then run as one command on a clean clone with an empty environment (run 12,
+started at commit e5a4da8, with `signoff/pending` of commit 3a4369c pulled in before its
+sign-off step; no flow input differs). It rebuilt the block to GDS in 2 h 14 min at 8 threads,
+repeated run 11's netlist and figures exactly, and ended
+`SIGNOFF PASS qdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
+every own check and the hand-off views passing. Three items of the specification that the
+command does not judge stay open in `signoff/pending` (size, clock gating in synthesis, lane
+counts), and are listed under Open below.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | +7.2 ps worst slack, TNS 0 | sign-off slack, func |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | +20.7 ps worst slack, TNS 0 | sign-off slack, func |
 | `link_clk` and scan shift setup | 2.0 ns and 10 ns | met in both modes; shift setup +139 ps at SS | sign-off slack |
-| Hold at SS and FF | 8 ps uncertainty | +26.2 ps at SS; **-0.19 ps at FF** on one scan input, in both modes (open miss) | sign-off slack, func and shift |
+| Hold at SS and FF | 8 ps uncertainty | +29.4 ps at SS, +7.8 ps at FF, in both modes | sign-off slack, func and shift |
 | Link port budgets | 900 ps in, 800 ps out | constrained from the registers' mean clock arrival; port skew 19 ps | sign-off sdc, clocks |
 | Clocks | one tree each, macros on the register tree | `core_clk` insertion 364 ps mean at SS, skew 74 ps over 11,279 registers (16.8 ps for `link_clk`) | sign-off clocks; layout report |
 | Round interval | at most 2,000 core cycles | 1,240 (`FIGURE round_cycles`) | sign-off bench |
 | Size | about 50,000 cells without buffers and ties | 63,235 logic cells | sign-off size; open miss |
 | Size ceiling of the sign-off size check | 1.5 x 66,700 cells in the synthesized netlist | 70,033 | sign-off size |
 | SRAM macros | ten at L = 4 | ten | sign-off macros |
-| SLVT share | at most 32% of instances | 12.3% of 83,098 cells | layout report |
+| SLVT share | at most 32% of instances | 12.3% of 83,101 cells | layout report |
 | Outline | near-square, 46% starting utilization | die 205.308 x 205.740 um, core 200.988 x 201.420 um, 45.9% at the floorplan, 49.6% cells and macros over the core routed | floorplan report, layout report |
 | Scan | full scan, 16 chains | 16 chains of 587 to 806 flip-flops, each in one clock domain, all shifted in the final netlist | scan shift check |
 | Metal layers | M1 to M7 only | no shape on M8, V7, V8, M9 or V9 in the GDS; no wire above M7 | layer check, layout report, sign-off routing |
@@ -58,14 +69,19 @@ Closed, in this repository:
 - The flow from synthesis to GDS (`make final`): seven-layer set-up, synthesis, scan swap,
   floorplan with macros, pins and power grid by script, scan stitching, placement, clock trees
   with the macro clock pins on the register tree, hold repair at FF with 15 ps of margin, global
-  and detailed routing on M2 to M7, filler cells, an ECO stage that buffers the scan outputs, the
-  final report and the GDS. Each stage is redone when the content of its inputs changes.
+  and detailed routing on M2 to M7, filler cells, an ECO stage on the routed database (scan-output
+  buffers, then setup sizing and hold buffers from extracted parasitics, with 10 and 8 ps of
+  margin, and one full reroute), the final report and the GDS. Each stage is redone when the
+  content of its inputs changes.
+- The hand-off views (`make handoff`): GDS, netlist, SPEF, mode SDCs, a seven-layer LEF abstract
+  and a Liberty model at SS, TT and FF, each corner written in a session of its own, with a check
+  of the written views that is shown to fail on an abstract with an M8 shape.
 - The project's own checks: scan shift through every chain (`make scan-shift`), the GDS layer
   check (`make layer-check`), the layout report with track use, SLVT share, outline and clock
   arrival (`make layout-report`) and the four-state reset check (`make xprop`). Each is shown to
   fail on a bad input in `make test`.
-- The `make signoff` target, which builds the block and runs `signoff run signoff/qdec.toml` and
-  the own checks (see Open for how far it was run).
+- The `make signoff` target, which builds the block and runs `signoff run signoff/qdec.toml`, the
+  own checks and the hand-off views. Run 12 ran it from a clean clone and ended SIGNOFF PASS.
 
 Open:
 
@@ -76,15 +92,23 @@ Open:
   not done. Listed in `signoff/pending`.
 - Synthesis uses the RTL's own `clock_gate` instances (658 ICG cells) and not Yosys's `clockgate`
   pass. Listed in `signoff/pending`.
-- Timing margins are thin: setup +7.2 ps at SS and hold +26.2 ps at SS but -0.19 ps at FF on one scan input (`u_ssf.u_argmax.g_key[47].level[6]` to `u_bp.u_store.g_bank[27]` word 5, SI). Run 9 had +1.0 ps setup and +0.4 ps hold before the port-buffer ECO rerouted every wire. The hold miss is listed in `signoff/pending`, and a hold buffer by ECO on this database is the next step.
-- `make signoff` was not run as one command. Its parts (`make final`, `signoff run --record` and
-  the own checks) were run one by one on the build of runs 9 and 10, whose stages were up to date,
-  and not from a clean checkout. CI builds a clean checkout through placement only. A second
-  clean build to GDS, in another folder, was stopped in detailed routing; its iteration 0 already
-  differed from run 9's (12,323 against 19,277 violations at 90%), for a reason not found, so a
-  build in another folder may not repeat this layout exactly. Runs in one folder at 8 threads did
-  repeat it.
-- The hand-off LEF abstract, the Liberty views and a SPEF for each corner are not built yet.
+- The ECO stage routes every wire again, because detailed routing around kept wires failed
+  (DRT-1231 on an untouched pin, or new wires laid over the kept ones). A full reroute moved setup
+  by 6.2 ps and hold by 0.6 ps between runs 9 and 10, which the repair margins of the stage cover.
+  Its three hold buffers are HB4xp67 cells, which the don't-use list bars elsewhere in the flow,
+  since the ECO session does not read that list.
+- A clean build in another folder once differed from run 9 from the first detailed-routing
+  iteration on, for a reason not found. Run 12, in another folder, gave databases byte-identical
+  to run 9's up to detailed routing and the same netlist as run 11, so the difference was not
+  seen again, but its cause is still unknown.
+- The hand-off views have known limits, listed in `doc/integration.rst` Section 7: the Liberty
+  models carry the block's derates, their area is the cell area and their supply pins are plain
+  inputs, no shift-mode model is written, the abstract has no antenna data, and one SPEF serves
+  all corners.
+- The stage stamps of `flow/Makefile` hash file paths with the content, so a copy of a build
+  folder moved to another path rebuilds from synthesis.
+- The comment in `flow/grt_layers.tcl` gives 32,000 M2 violations for run 8, where the log shows
+  about 30,500. It is left as it is, because editing the file would redo global routing.
 - Mutant survivors: 5 (reset value of `macro_step`), 92 (lost reset of `read_slot_bank`) and 104
   (the reset term of a packet parser clock-gate enable). For each, the reasoning that no port
   sequence can expose it is in the commit that added the `ties` triple test, which now catches
@@ -117,7 +141,8 @@ coreutils. The ASAP7 platform of OpenROAD-flow-scripts is the process kit.
 | `make picture` | the layout picture of the routed database |
 | `make schedules` | the schedule builder for L = 3 to 6 (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make signoff` | `make final`, then `signoff run signoff/qdec.toml` and the own checks; it fails if any of them fails |
+| `make handoff` | `make final`, then the hand-off views in `build/handoff/` and their check |
+| `make signoff` | `make final`, then `signoff run signoff/qdec.toml`, the own checks and the hand-off views; it fails if any of them fails |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing in it is committed.
 
