@@ -107,3 +107,12 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_round_cycles"
 max    = 2000
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: near-square die at 46% starting utilization
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 42230
+max    = 42250
