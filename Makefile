@@ -16,10 +16,10 @@ FINAL     := $(RESULTS)/6_final
 FAULT_DIR := $(BUILD)/flow/check_targets
 CHECKS    := $(BUILD)/checks
 
-.PHONY: all test cases model-check schedules bench xprop mutants coverage synth floorplan place \
+.PHONY: all test cases model-check schedules lane-count lane-count-fault bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
         scan-shift scan-shift-placed \
-        size early check-targets check-targets-fault picture signoff clean
+        size early check-targets check-targets-fault check-targets-final picture signoff clean
 
 all: place
 
@@ -51,6 +51,42 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
+# Elaboration at the lane counts of the accepted range. Only four lanes have a
+# posterior bank function, so 3, 5 and 6 must stop with the top level's message.
+LANE_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+LANE_ROOT ?= .
+LANE_OUT  ?= $(BUILD)/lane_count
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+lane-count:
+	@mkdir -p $(LANE_OUT)
+	@status=0; \
+	for lanes in 4 3 5 6; do \
+	  log=$(LANE_OUT)/lanes_$$lanes.log; \
+	  TMPDIR=/tmp yosys -p "read_liberty -lib $(LANE_LIB); read_slang -G LANES=$$lanes --top qdec \
+	    $(addprefix $(LANE_ROOT)/,$(RTL_FILES)) $(wildcard macros/*.sv)" > $$log 2>&1; result=$$?; \
+	  if [ $$lanes = 4 ]; then \
+	    if [ $$result = 0 ]; then echo "PASS  LANES = 4 elaborates"; \
+	    else echo "FAIL  LANES = 4 does not elaborate, see $$log"; status=1; fi; \
+	  elif [ $$result != 0 ] && grep -q "LANES = $$lanes has no posterior bank function" $$log; then \
+	    echo "PASS  LANES = $$lanes stops elaboration with the lane-count message"; \
+	  else \
+	    echo "FAIL  LANES = $$lanes did not stop with the lane-count message, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# A copy of the RTL without the lane-count stop must fail the check
+lane-count-fault:
+	rm -rf $(BUILD)/lane_count_fault
+	mkdir -p $(BUILD)/lane_count_fault/rtl
+	cp rtl/*.sv $(BUILD)/lane_count_fault/rtl/
+	sed -i '/begin : g_lane_count/,/^  end$$/d' $(BUILD)/lane_count_fault/rtl/qdec.sv
+	! grep -q g_lane_count $(BUILD)/lane_count_fault/rtl/qdec.sv
+	if $(MAKE) --no-print-directory lane-count LANE_ROOT=$(BUILD)/lane_count_fault \
+	     LANE_OUT=$(BUILD)/lane_count_fault > $(BUILD)/lane_count_fault/check.log 2>&1; then \
+	  echo "lane-count-fault: RTL without the lane-count stop passed" >&2; exit 1; fi
+	grep '^FAIL  LANES = 3 did not stop' $(BUILD)/lane_count_fault/check.log
+
 # Four-state reset check in Icarus, on the RTL and on two faulted copies
 xprop:
 	$(PYTHON) scripts/xprop.py --faults --build $(BUILD)/xprop
@@ -69,7 +105,9 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out $(BUILD)/signoff/early
 
 # The flow's own environment supplies MAX_ROUTING_LAYER, the row halos and TECH_LEF
+include flow/cells.mk
 CHECK_TARGETS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                  DONT_USE_CELLS='$(DONT_USE)' \
                   WORK_HOME=$(CURDIR)/$(BUILD)/flow QDEC_BUILD=$(CURDIR)/$(BUILD)/flow \
                   RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl \
                   QDEC_FLOORPLAN_ODB=$(CURDIR)/$(RESULTS)/2_floorplan.odb run
@@ -78,14 +116,24 @@ check-targets: place
 	$(CHECK_TARGETS) RUN_LOG_NAME_STEM=check_targets QDEC_PLACED_ODB=$(CURDIR)/$(PLACED)
 
 # A copy of the placed database with one macro in R90 must fail on its orientation
+# Copies of the placed database with one macro in R90, a wider die and a
+# barred buffer must each fail on their own check
 check-targets-fault: place
 	mkdir -p $(FAULT_DIR)
-	QDEC_SOURCE_ODB=$(PLACED) QDEC_FAULT_ODB=$(FAULT_DIR)/rotated.odb \
-	  openroad -no_init -exit tests/cases/check_targets/rotate_macro.tcl
-	if $(CHECK_TARGETS) RUN_LOG_NAME_STEM=check_targets_fault \
-	     QDEC_PLACED_ODB=$(CURDIR)/$(FAULT_DIR)/rotated.odb > $(FAULT_DIR)/check.log 2>&1; then \
-	  echo "check-targets-fault: a rotated macro passed the check" >&2; exit 1; fi
-	grep '^FAIL  macro_orientation' $(FAULT_DIR)/check.log
+	for fault in rotate_macro:macro_orientation move_outline:frozen_outline barred_master:barred_masters; do \
+	  script=$${fault%%:*}; expected=$${fault#*:}; \
+	  QDEC_SOURCE_ODB=$(PLACED) QDEC_FAULT_ODB=$(FAULT_DIR)/$$script.odb \
+	    openroad -no_init -exit tests/cases/check_targets/$$script.tcl || exit 1; \
+	  if $(CHECK_TARGETS) RUN_LOG_NAME_STEM=check_targets_$$script \
+	       QDEC_PLACED_ODB=$(CURDIR)/$(FAULT_DIR)/$$script.odb > $(FAULT_DIR)/$$script.log 2>&1; then \
+	    echo "check-targets-fault: $$script passed the check" >&2; exit 1; fi; \
+	  grep "^FAIL  $$expected " $(FAULT_DIR)/$$script.log || exit 1; \
+	done
+
+# The routed block keeps the frozen outline, and the ECO adds no barred master
+check-targets-final: final
+	$(CHECK_TARGETS) RUN_LOG_NAME_STEM=check_targets_final QDEC_PLACED_ODB=$(CURDIR)/$(FINAL).odb \
+	  QDEC_TARGET_CHECKS='frozen_outline barred_masters'
 
 # ----------------------------------------------------------------------------
 # Layout checks of the project
@@ -131,7 +179,7 @@ layout-report-fault: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-check bench xprop mutants coverage place size early check-targets check-targets-fault \
+test: model-check lane-count lane-count-fault bench xprop mutants coverage place size early check-targets check-targets-fault \
       scan-shift-placed layer-check-cases layout-report-fault
 
 # ----------------------------------------------------------------------------
@@ -144,7 +192,7 @@ test: model-check bench xprop mutants coverage place size early check-targets ch
 signoff: final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec || status=1; \
-	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report || status=1; \
+	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report check-targets-final || status=1; \
 	$(MAKE) --no-print-directory handoff-views handoff-check-fault || status=1; \
 	exit $$status
 

@@ -26,6 +26,13 @@ module qdec
   input  logic        egress_ready
 );
 
+  // Lane count
+  // The posterior bank function gives a conflict-free schedule at four lanes
+  // only, so any other count must stop elaboration.
+  if (LANES != 4) begin : g_lane_count
+    $error("qdec: LANES = %0d has no posterior bank function; only LANES = 4 is supported", LANES);
+  end
+
   // Reset synchronizers
   logic core_reset_n;
   logic link_reset_n;
