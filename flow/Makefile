@@ -16,9 +16,7 @@ RESULTS  := $(BUILD)/results/asap7/qdec/base
 REPORTS  := $(BUILD)/reports/asap7/qdec/base
 PLATFORM := $(BUILD)/platform/asap7
 
-# The platform's config.mk overwrites DONT_USE_CELLS, so it goes on the command line.
-# DFFHQx4 has no scan twin, and SDF*/ICG* stay out of synthesis and repair as in the platform.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+include $(FLOW_DIR)/cells.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
@@ -37,11 +35,14 @@ all: final
 
 # A stage's .hash file is rewritten only when the content of its inputs or
 # settings changes, so make's date check on it follows content, not dates.
+# Inputs are named relative to the build folder, the checkout or the kit, so
+# that a build folder or checkout at another path keeps its stamps.
 define content_hash
 $(STAMPS)/$(1).hash: FORCE $(filter %.hash,$(2))
 	@mkdir -p $(STAMPS)
 	@{ for file in $(2); do test -f $$$$file || { echo "missing input $$$$file" >&2; exit 1; }; \
-	     printf '%s ' "$$$$file"; sha256sum < $$$$file; done; \
+	     name=$$$${file#$(BUILD)/}; name=$$$${name#$(ROOT)/}; name=$$$${name#$(KIT)/}; \
+	     printf '%s ' "$$$$name"; sha256sum < $$$$file; done; \
 	   printf '%s\n' '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -57,7 +58,7 @@ ROUTE_FILES  = $(STAMPS)/grt.hash
 ECO_FILES    = $(STAMPS)/route.hash $(FLOW_DIR)/eco.tcl
 FINAL_FILES  = $(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl
 
-$(eval $(call content_hash,platform,$(FLOW_DIR)/setup_stack.py $(KIT_FILES),$(KIT)))
+$(eval $(call content_hash,platform,$(FLOW_DIR)/setup_stack.py $(KIT_FILES),))
 $(eval $(call content_hash,synth,$(SYNTH_FILES),$(DONT_USE)))
 $(eval $(call content_hash,floorplan,$(FLOOR_FILES),))
 $(eval $(call content_hash,place,$(PLACE_FILES),))

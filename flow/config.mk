@@ -58,7 +58,11 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Outline frozen at RTL freeze (commit 4b317a9). floorplan.tcl still derives a
+# near-square core at 46% from the synthesized area and reports it beside these.
 export QDEC_UTILIZATION  = 46
+export QDEC_DIE_AREA     = 0 0 205.308 205.740
+export QDEC_CORE_AREA    = 2.160 2.160 203.148 203.580
 export PRE_FLOORPLAN_TCL = $(QDEC_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL     = $(QDEC_FLOW)/io_pins.tcl
 

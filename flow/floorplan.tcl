@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl          block outline from the synthesized area
+# floorplan.tcl          frozen block outline and its derivation
 # ============================================================================
 
 set block      [ord::get_db_block]
@@ -44,20 +44,34 @@ set margin      [expr {8 * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+# The frozen outline is used, so that a netlist change cannot move it
+set derived_die  [format "0 0 %.3f %.3f" $die_width $die_height]
+set derived_core [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(DIE_AREA)  $::env(QDEC_DIE_AREA)
+set ::env(CORE_AREA) $::env(QDEC_CORE_AREA)
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 # Report
-set achieved [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]
+lassign $::env(QDEC_CORE_AREA) core_x0 core_y0 core_x1 core_y1
+lassign $::env(QDEC_DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set frozen_core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set achieved [expr {100.0 * ($macro_area + $cell_area) / $frozen_core_area}]
+set agreement "differs from"
+if {$derived_die eq $::env(QDEC_DIE_AREA) && $derived_core eq $::env(QDEC_CORE_AREA)} {
+  set agreement "equals"
+}
 set lines [list \
   [format "macros            %6d  %10.1f um2" $macro_count $macro_area] \
   [format "standard cells            %10.1f um2 (synthesized, scan flops in)" $cell_area] \
   [format "scan flops        %6d" $flop_count] \
-  [format "core              %.3f x %.3f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]] \
-  [format "die               %.3f x %.3f um" $die_width $die_height] \
-  [format "utilization       %.1f %% (target %s %%)" $achieved $::env(QDEC_UTILIZATION)]]
+  [format "derived core      %.3f x %.3f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]] \
+  [format "derived die       %.3f x %.3f um" $die_width $die_height] \
+  [format "frozen core       %.3f x %.3f um = %.1f um2" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $frozen_core_area] \
+  [format "frozen die        %.3f x %.3f um = %.1f um2" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]] \
+  "outline           derivation $agreement the frozen outline" \
+  [format "utilization       %.1f %% of the frozen core (target %s %%)" $achieved $::env(QDEC_UTILIZATION)]]
 file mkdir $::env(REPORTS_DIR)
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 foreach line $lines {

@@ -55,8 +55,13 @@ proc verdict {name faults text} {
   puts [format "%-4s  %-18s %s" [expr {[llength $faults] ? "FAIL" : "PASS"}] $name $text]
 }
 
-# A check that stops on an error fails, so a missing input never passes
+# A check that stops on an error fails, so a missing input never passes.
+# QDEC_TARGET_CHECKS, where set, names the checks to run on a later database.
 proc check {name body} {
+  if {[info exists ::env(QDEC_TARGET_CHECKS)] && $name ne "database" &&
+      $name ni $::env(QDEC_TARGET_CHECKS)} {
+    return
+  }
   if {[catch {uplevel 1 $body} message]} {
     verdict $name [list "could not run: $message"] ""
   }
@@ -156,6 +161,49 @@ check outline {
     }
   }
   verdict outline $faults "[join $sizes {, }], side ratio at most $aspect_limit"
+}
+
+# The outline was frozen at RTL freeze and stands in the flow settings
+check frozen_outline {
+  set block [placed_block]
+  set faults {}
+  foreach {name rect variable} [list die [$block getDieArea] QDEC_DIE_AREA core [$block getCoreArea] QDEC_CORE_AREA] {
+    set frozen [setting $variable]
+    set placed [lmap edge [box $rect] {format %.3f [ord::dbu_to_microns $edge]}]
+    set expected [lmap edge $frozen {format %.3f $edge}]
+    if {$placed ne $expected} {
+      lappend faults "$name {$placed}, frozen {$expected}"
+    }
+  }
+  verdict frozen_outline $faults "die {[setting QDEC_DIE_AREA]} and core {[setting QDEC_CORE_AREA]} as frozen"
+}
+
+# Masters that the flow bars from synthesis and repair. Scan flip-flops come
+# from the scan swap, clock gates from the RTL's wrapper and fillers from the
+# routing stage, so only those stand on a barred master.
+check barred_masters {
+  set patterns [setting DONT_USE_CELLS]
+  set faults {}
+  set kept 0
+  foreach inst [[placed_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set barred 0
+    foreach pattern $patterns {
+      if {[string match $pattern $master]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      continue
+    }
+    if {[string match SDFH* $master] || [string match FILLER* $master] ||
+        ([string match ICG* $master] && [string match *u_icg [$inst getName]])} {
+      incr kept
+      continue
+    }
+    lappend faults "[$inst getName] is $master"
+  }
+  verdict barred_masters $faults "no instance of a barred master beyond $kept scan flip-flops, clock gates and fillers"
 }
 
 proc unplaced {insts} {
