@@ -16,7 +16,7 @@ FINAL     := $(RESULTS)/6_final
 FAULT_DIR := $(BUILD)/flow/check_targets
 CHECKS    := $(BUILD)/checks
 
-.PHONY: all test cases model-check schedules lane-count lane-count-fault bench xprop mutants coverage synth floorplan place \
+.PHONY: all test cases model-check schedules lane-count lane-count-fault cell-account bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
         scan-shift scan-shift-placed \
         size early check-targets check-targets-fault check-targets-final picture signoff clean
@@ -98,6 +98,10 @@ xprop:
 synth floorplan place cts grt route final picture:
 	$(FLOW) $@
 
+# Cells by unit and kind in the synthesized netlist, as in the specification's Section 5
+cell-account: synth
+	$(PYTHON) scripts/cell_account.py $(RESULTS)/1_2_yosys.v
+
 size: place
 	$(SIGNOFF) run $(CONFIG) --only size --out $(BUILD)/signoff/size
 
@@ -174,6 +178,7 @@ layer-check-cases:
 
 layout-report-fault: place
 	tests/cases/layout_report/slvt_fault.sh $(PLACED) $(BUILD)/flow $(CHECKS)/slvt_fault
+	tests/cases/layout_report/gating_fault.sh $(PLACED) $(BUILD)/flow $(CHECKS)/gating_fault
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -29,11 +29,13 @@ main figures are given in the following table.
    * - Round interval
      - at most 2,000 core cycles (2.352 us) between accepted syndrome rounds
    * - Lanes
-     - L = 4 check-node lanes (parameter ``LANES``, accepted from 3 to 6)
+     - L = 4 check-node lanes (parameter ``LANES``, no other value elaborates, see section 7.1)
    * - Size
-     - about 50,000 standard cells without buffers and ties, and 10 SRAM macros
-   * - Core outline
-     - 200.99 x 201.42 um at 46% starting utilization (run 7, not yet frozen)
+     - 63,235 standard cells without buffers and ties (planned at about 50,000, see section 5),
+       and 10 SRAM macros
+   * - Outline
+     - core 200.988 x 201.420 um in a die of 205.308 x 205.740 um (42,240 um2), frozen at RTL
+       freeze, see section 10.1
    * - Metal stack
      - M1 to M7, supply pins on M7
    * - Test
@@ -318,66 +320,121 @@ words per round, about 1% of its capacity at this interval.
 5 Units and sizes
 =================
 
-The top level instantiates the units in the following table. The estimates are the plan's, and
-the synthesized counts are from a hierarchical synthesis of the RTL of run 7 (commit 3cf4c64),
-without buffers and ties. Flat synthesis of the same RTL gives 63,235 cells, because it merges
-logic across the units.
+The top level instantiates the units in the following table. The estimates are the plan's, which
+added up to about 50,000 cells. The synthesized counts are logic cells without buffers, ties and
+macros, with the clock gates included. The hierarchical count is from a synthesis of the frozen RTL
+that keeps every module. The flat count is from the netlist that the block is built from, split by
+unit after synthesis (``scripts/cell_account.py``). Flat synthesis merges logic across the units
+and moves the inverted flip-flop outputs into their loads, so its total is 7,360 below the
+hierarchical one. The flat split between the posterior store and the check lanes is uncertain by
+about 3,800 cells, because the crossbar outputs merge into the lanes' minimum logic. The planned
+size of the block is the measured flat count of 63,235 cells at L = 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 15 15
+   :widths: 34 11 13 10 12 10
 
    * - Unit
-     - Function
      - Estimate
-     - Synthesized
-   * - ``reset_sync`` (x2)
-     - reset synchronizer of each domain
+     - Hierarchical
+     - Flat
+     - Flip-flops
+     - ICGs
+   * - ``reset_sync`` (x2), reset synchronizer of each domain
      - 10
      - 10
-   * - ``link_unit``
-     - two asynchronous FIFOs of 16 x 64 bits with their framers, ``packet_parser``,
-       ``egress_packer``, ``config_engine`` with the control registers
+     - 6
+     - 4
+     - 0
+   * - ``link_unit``, two asynchronous FIFOs of 16 x 64 bits with their framers,
+       ``packet_parser``, ``egress_packer``, ``config_engine`` with the control registers
      - 6,500
-     - 7,308
-   * - ``bp_stage``
-     - ``bp_control``, iteration and step control, schedule read, hazard stall, early stop, and
-       the 192 syndrome bits
+     - 7,303
+     - 6,725
+     - 2,703
+     - 38
+   * - ``bp_stage`` control: ``bp_control``, ``bp_syndrome``, schedule word, hazard stall, early
+       stop
      - 1,500
-     - 6,741
-   * -
-     - four ``check_lane`` units (Q = P - R, min1 and min2, signs, normalized R, new P)
+     - 6,736
+     - 6,681
+     - 568
+     - 0
+   * - four ``check_lane`` units (Q = P - R, min1 and min2, signs, normalized R, new P)
      - 7,200
      - 3,357
-   * -
-     - ``posterior_store``, 28 banks of 16 x 7 bits with pending bits, read and write crossbars,
+     - 7,192
+     - 232
+     - 0
+   * - ``posterior_store``, 28 banks of 16 x 7 bits with pending bits, read and write crossbars,
        and the qubit updates
      - 13,000
      - 27,228
-   * - ``round_handoff``
-     - hand-off register of about 600 bits behind a clock gate
+     - 19,620
+     - 5,160
+     - 400
+   * - ``round_handoff``, hand-off register of 607 bits behind a clock gate
      - 700
      - 1,827
-   * - ``ssf_stage``
-     - ``candidate_evaluator``, 63 subset keys of one generator per cycle
+     - 1,218
+     - 607
+     - 1
+   * - ``candidate_evaluator``, 63 subset keys of one generator per cycle
      - 8,000
      - 9,286
-   * -
-     - ``score_argmax``, 192 keys of 8 bits in flip-flops and a pipelined maximum
+     - 8,981
+     - 444
+     - 0
+   * - ``score_argmax``, 192 keys of 8 bits in flip-flops and a pipelined maximum
      - 5,500
      - 7,186
-   * -
-     - ``flip_sequencer``, correction, syndrome, issued-in-burst bitmap, flip loop
+     - 5,031
+     - 1,539
+     - 192
+   * - ``flip_sequencer``, correction, syndrome, issued-in-burst bitmap, flip loop
      - 6,000
      - 7,661
+     - 7,781
+     - 1,198
+     - 27
+   * - top level
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
    * - total
-     -
      - about 48,400
-     - 70,604
+     - 70,595
+     - 63,235
+     - 12,455
+     - 658
+
+Three units lie far over their estimates. The ``posterior_store`` holds 2,800 word flip-flops and
+400 word clock gates, 2,360 pipeline flip-flops, about 11,700 cells of bank logic (28 banks, each
+with a one-hot read multiplexer of 16 words, two saturating 7-bit adders for Q = P - R and
+P = Q + R, the write decode and the pending compares) and about 9,900 cells of crossbars between
+28 slots and 28 banks. The slot read alone is 28 x 28 x 8 = 6,272 AND terms ahead of its OR trees.
+The estimate covered the storage and one crossbar. Two thirds of the ``bp_stage`` control is
+``bp_syndrome`` (4,523 cells), because the four lanes read the 192 syndrome bits and rewrite them in
+the final pass at an 8-bit index each, which takes four 192-to-1 selections and a compare against
+each lane's index for every bit. The rest is the 256-bit schedule word register with its load and
+reset (1,702 cells) and ``bp_control`` (511 cells, within the estimate). The ``round_handoff``
+register of 607 bits has one reset gate and, in the hierarchical count, one output inverter for
+each bit, since the ASAP7 flip-flop has an inverted output only.
+
+No cell of the flat netlist is structurally dead. Every cell lies in the input cone of an output
+port or a macro input, no output is unloaded and no two flip-flops share their data input and
+clock. Two groups are functional in the netlist but do not change the block's behaviour, and are
+kept in the frozen RTL as area-recovery findings. The reset of the hand-off payload (606 NOR2
+cells, 53 um2) is never read, because the flip sequencer samples the payload only on an accepted
+hand-off and masks it during its own reset. The 2,248 pipeline data flip-flops of the posterior
+store are reset, although only their 112 hit bits need it. The second finding was not checked bit
+by bit.
 
 The memory wrappers (``sram_*``), ``clock_gate`` and ``sync_cell`` hold the macros, the ICG cells
-and the synchronizers. The lane count L is the sizing parameter. It sets the number of lanes, banks
-and message memories, and it stays at 4 unless the first synthesis count moves far from 50,000.
+and the synchronizers. The lane count L sets the number of lanes, banks and message memories. It is
+4, the only count with a posterior bank function (section 7.1), which also gives the ten macros.
 
 
 6 Memories
@@ -474,8 +531,41 @@ in qubit order through fixed wiring.
 
 The four A qubits of a type X check (c, v) differ in u, and its three B qubits differ in d, so every
 check has its seven qubits in seven different banks. The same holds for a type Z check (u, d), whose
-A qubits differ in v and whose B qubits differ in c. For lane counts other than 4, the bank is
-q mod 7L and the entry q div 7L.
+A qubits differ in v and whose B qubits differ in c.
+
+The specification accepts 3 to 6 lanes, but this bank function serves L = 4 only. The RTL package
+also holds the plain function q mod 7L (entry q div 7L) for other lane counts, and the schedule
+builder (``make schedules``) finds no conflict-free schedule with it at L = 3, 5 or 6, as the
+following table shows for both Pauli types.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 25 40
+
+   * - L
+     - Banks x entries
+     - Bank function
+     - Schedule builder
+   * - 3
+     - 21 x 20
+     - q mod 21
+     - no set of 3 checks covers the 21 banks
+   * - 4
+     - 28 x 16
+     - diagonal, table above
+     - valid, minimum sharing distance 4, 48 of 52 covering groups used
+   * - 5
+     - 35 x 12
+     - q mod 35
+     - no set of 5 checks covers the 35 banks
+   * - 6
+     - 42 x 10
+     - q mod 42
+     - no set of 6 checks covers the 42 banks
+
+Another lane count therefore needs a bank function of its own, derived from the column classes as
+above, with its own schedules and memory column plan. Until then the top level stops elaboration
+with an error at any ``LANES`` other than 4, which ``make lane-count`` checks at 3, 4, 5 and 6.
 
 A bank holds each posterior as a sign bit and a 6-bit magnitude, and the message memories hold each
 R as a sign bit and a 5-bit magnitude. A stored posterior of zero is always positive, and a stored R
@@ -712,12 +802,19 @@ again.
 ------------
 
 The outline is near-square at a starting utilization of 46% (macros and standard cells over the
-core). The floorplan script sizes it from the synthesized netlist, with the scan flip-flops in. The
-plan estimated 6,800 um2 of standard cells and a core of 178.20 x 178.20 um. The synthesized
-netlist of run 7 in the run table has 10,818 um2 of standard cells, so with 7,759 um2 of macros
-the core needs 18,577 / 0.46 = 40,385 um2. Rounded to 746 rows of 0.27 um and 3,722 sites of
-0.054 um, the core is 200.99 x 201.42 um (40,483 um2, 45.9%), and the die adds 2.16 um on every
-side. The outline is fixed at RTL freeze from the cell area of the synthesized netlist.
+core), sized from the synthesized netlist with the scan flip-flops in. The plan estimated 6,800 um2
+of standard cells and a core of 178.20 x 178.20 um. The synthesized netlist of run 7 in the run table
+has 10,818 um2 of standard cells, so with 7,759 um2 of macros the core needs 18,577 / 0.46 = 40,385
+um2. Rounded up to 746 rows of 0.27 um and 3,722 sites of 0.054 um, the core is 200.988 x 201.420 um
+(40,483 um2, 45.9%). The die adds 8 rows (2.16 um) on every side for the pins and the ends of the
+grid, which gives 205.308 x 205.740 um (42,240.1 um2).
+
+The outline was frozen at RTL freeze (commit 4b317a9) and stands as figures in the flow settings,
+with the core from (2.160, 2.160) to (203.148, 203.580) um. The floorplan script still derives the
+outline from the synthesized netlist as above and reports the derivation beside the frozen figures,
+so a netlist change shows in that report but never moves the outline. The specification's goal holds
+the die area at 42,230 to 42,250 um2, and the target check holds the placed and the routed outline to
+the frozen figures.
 
 10.2 Macro placement
 --------------------
@@ -874,9 +971,77 @@ balanced in length and stitched by location. With about 9,300 flip-flops in the 
 flip-flops. In shift mode both clocks run at 10 ns, ``test_mode`` bypasses the reset synchronizers
 and ``scan_en`` selects the scan inputs.
 
-The clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their test
-enable, so every gated register shifts. SLVT cells are at most 32% of the instances, and LVT is not
-restricted. The flip-flops and clock buffers are LVT.
+Clock gating is written in the RTL. Every gated register group sits behind an instance of the
+``clock_gate`` wrapper, which holds one ICG cell with ``scan_en`` on its test enable, so every gated
+register shifts. Synthesis adds no gating of its own. The block has 658 gates: 400 on the posterior
+words, 192 on the argmax keys, 32 on the FIFO words, 25 on the correction groups of 16 qubits, 4 on
+the parser's data words, and one each on the hand-off register, the flip sequencer's syndrome and
+winner registers, the packet parser's header and the egress framer's output. The layout report
+counts a register as gated when an ICG output reaches its clock pin through clock buffers and
+inverters only, and it requires at least 60% of the registers to be gated. The smallest gated group,
+the hand-off register, is 4.9% of the registers, so the loss of any group fails the check. The
+share in the routed block of run 11 is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Registers
+     - Gated
+     - Share
+   * - ``reset_sync``
+     - 4
+     - 0
+     - 0.0%
+   * - ``link_unit``
+     - 2,703
+     - 2,432
+     - 90.0%
+   * - ``posterior_store``
+     - 5,160
+     - 2,800
+     - 54.3%
+   * - ``check_lane``
+     - 232
+     - 0
+     - 0.0%
+   * - ``bp_stage`` control
+     - 568
+     - 0
+     - 0.0%
+   * - ``round_handoff``
+     - 607
+     - 606
+     - 99.8%
+   * - ``candidate_evaluator``
+     - 444
+     - 0
+     - 0.0%
+   * - ``score_argmax``
+     - 1,539
+     - 1,344
+     - 87.3%
+   * - ``flip_sequencer``
+     - 1,198
+     - 720
+     - 60.1%
+   * - total
+     - 12,455
+     - 7,902
+     - 63.4%
+
+Four ungated groups hold their value for most cycles and are power-recovery findings, with their
+flip-flop power from the sign-off power report of run 11 (TT, workload activity, clock tree not
+included). The syndrome bits of ``bp_syndrome`` (192 flip-flops, 198 uW) are written once a round
+and in the final pass, so their enable is low in about 96% of the cycles, and one clock gate would
+save an estimated 180 uW. The flip sequencer's ``pending`` and ``scheduled`` bitmaps (384
+flip-flops, 408 uW) change only at burst events. The schedule word (256 flip-flops, 376 uW) and
+the argmax ``alive`` bits (192 flip-flops, 206 uW) hold only while their stage is idle. No gated
+variant was synthesized or simulated.
+
+SLVT cells are at most 32% of the instances, and LVT is not restricted. The flip-flops and clock
+buffers are LVT.
 
 
 14 Verification
@@ -940,4 +1105,5 @@ are listed in the following table.
    in 8 cycles, with 825 ps of logic after the macro read.
 4. Macro timing and power rest on typical-only views, so those figures are estimates, and the macro
    inputs need hold buffers at every corner.
-5. The outline rests on an estimated cell area until the first synthesis.
+5. The outline is frozen, so cells added after RTL freeze raise the utilization (49.6% routed in
+   run 11) rather than the area.

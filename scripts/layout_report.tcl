@@ -1,18 +1,23 @@
 # ============================================================================
-# layout_report.tcl          track use, cell mix, outline and clock arrival
+# layout_report.tcl          track use, cells, outline, gating and clock arrival
 # ============================================================================
 
 set usage "usage: QDEC_LAYOUT_ODB=6_final.odb QDEC_LAYOUT_REPORT=layout.txt \[QDEC_LAYOUT_SPEF=6_final.spef\]\
  \[QDEC_ROUTED=1\] make -C \$FLOW_HOME DESIGN_CONFIG=flow/config.mk ... RUN_SCRIPT=layout_report.tcl run"
 
 # Targets
-set slvt_limit     32.0
-set aspect_limit   1.02
-set top_metal      7
-set clock_names    {core_clk link_clk}
-set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}
-set physical_names {^(TAPCELL|FILLER|DECAP)}
-set slvt_suffix    {_SL$}
+set slvt_limit       32.0
+set aspect_limit     1.02
+set top_metal        7
+set clock_names      {core_clk link_clk}
+set physical_types   {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}
+set physical_names   {^(TAPCELL|FILLER|DECAP)}
+set slvt_suffix      {_SL$}
+set register_masters {^(SDF|DFF|ASYNC_DFF)}
+
+# The clock_gate instances hold 63.4% of the registers of run 11. The smallest
+# gated group, the hand-off register, is 4.9%, so losing any group fails.
+set gated_limit      60.0
 
 foreach name {QDEC_LAYOUT_ODB QDEC_LAYOUT_REPORT} {
   if {![info exists env($name)] || $env($name) eq ""} {
@@ -382,6 +387,118 @@ check outline {
     [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   note ""
   verdict outline $faults [format "die and core side ratio at most %.2f" $aspect_limit]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+# Unit of a register, first matching pattern of its instance name
+set unit_patterns {
+  reset_sync          {^u_(core|link)_reset\.}
+  link_unit           {^u_link\.}
+  posterior_store     {^u_bp\.u_store\.}
+  check_lane          {^u_bp\.g_lane\\?\[\d+\\?\]\.u_lane\.}
+  bp_control          {^u_bp\.}
+  round_handoff       {^u_handoff\.}
+  candidate_evaluator {^u_ssf\.u_evaluator\.}
+  score_argmax        {^u_ssf\.u_argmax\.}
+  flip_sequencer      {^u_ssf\.}
+}
+
+proc register_unit {name} {
+  foreach {unit pattern} $::unit_patterns {
+    if {[regexp $pattern $name]} {
+      return $unit
+    }
+  }
+  return top
+}
+
+# A clock net is gated when an ICG output lies above it, through clock
+# buffers and inverters only
+proc gated_net {net} {
+  set key [$net getName]
+  if {[info exists ::gated_of($key)]} {
+    return $::gated_of($key)
+  }
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set gated [gated_net [$input getNet]]
+      }
+    }
+  }
+  set ::gated_of($key) $gated
+  return $gated
+}
+
+check clock_gating {
+  set block [loaded_block]
+  set faults {}
+  array unset registers
+  set gates 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+      incr gates
+      continue
+    }
+    if {![regexp $register_masters $name]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set gated [expr {$clock ne "NULL" && [$clock getNet] ne "NULL" && [gated_net [$clock getNet]]}]
+
+    # Yosys names load-enable registers $_DFFE_, $_SDFFE_ or $_SDFFCE_. Ungated, they
+    # take the clock every cycle and hold through a feedback multiplexer.
+    set enable [regexp {\$_S?DFFC?E_} [$inst getName]]
+    set unit [register_unit [$inst getName]]
+    foreach key [list $unit total] {
+      foreach field {count gated enable} {
+        if {![info exists registers($key,$field)]} {
+          set registers($key,$field) 0
+        }
+      }
+      incr registers($key,count)
+      incr registers($key,gated) $gated
+      incr registers($key,enable) [expr {$enable && !$gated}]
+    }
+  }
+  if {![info exists registers(total,count)]} {
+    error "no register in the database"
+  }
+
+  note ""
+  note "Registers behind a clock gate ($gates ICG cells)"
+  note [format "%-20s %9s %9s %8s %12s" Unit Registers Gated "Gated %" "Ungated EN"]
+  foreach unit [concat [dict keys $unit_patterns] top total] {
+    if {![info exists registers($unit,count)]} {
+      continue
+    }
+    note [format "%-20s %9d %9d %8.1f %12d" $unit $registers($unit,count) $registers($unit,gated) \
+      [expr {100.0 * $registers($unit,gated) / $registers($unit,count)}] $registers($unit,enable)]
+  }
+  note "Ungated EN counts registers with a load enable that are clocked every cycle."
+  note ""
+
+  set share [expr {100.0 * $registers(total,gated) / $registers(total,count)}]
+  if {$share < $gated_limit} {
+    lappend faults [format "%d of %d registers gated (%.1f%%), below %.0f%%" \
+      $registers(total,gated) $registers(total,count) $share $gated_limit]
+  }
+  verdict clock_gating $faults [format "%d of %d registers gated (%.1f%%, at least %.0f%%)" \
+    $registers(total,gated) $registers(total,count) $share $gated_limit]
 }
 
 # ----------------------------------------------------------------------------
