@@ -16,7 +16,7 @@ FINAL     := $(RESULTS)/6_final
 FAULT_DIR := $(BUILD)/flow/check_targets
 CHECKS    := $(BUILD)/checks
 
-.PHONY: all test cases model-check schedules lane-count lane-count-fault cell-account bench xprop mutants coverage synth floorplan place \
+.PHONY: all test cases model-check schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
         scan-shift scan-shift-placed \
         size early check-targets check-targets-fault check-targets-final picture signoff clean
@@ -179,6 +179,23 @@ layer-check-cases:
 layout-report-fault: place
 	tests/cases/layout_report/slvt_fault.sh $(PLACED) $(BUILD)/flow $(CHECKS)/slvt_fault
 	tests/cases/layout_report/gating_fault.sh $(PLACED) $(BUILD)/flow $(CHECKS)/gating_fault
+
+# ----------------------------------------------------------------------------
+# Integration figures
+# ----------------------------------------------------------------------------
+
+FIGURES_ODB     ?= $(FINAL).odb
+FIGURES_SPEF    ?= $(FINAL).spef
+FIGURES_SIGNOFF ?= $(BUILD)/signoff/qdec/report.json
+
+# Pin, clock and supply tables of a routed database for the integration notes,
+# for example make integration-figures FIGURES_RUN="run 11"
+integration-figures:
+	QDEC_FIGURES_ODB=$(FIGURES_ODB) QDEC_FIGURES_SPEF=$(FIGURES_SPEF) \
+	QDEC_FIGURES_SIGNOFF=$(FIGURES_SIGNOFF) QDEC_FIGURES_PLATFORM=$(BUILD)/flow/platform/asap7 \
+	QDEC_FIGURES_RUN="$(FIGURES_RUN)" QDEC_FIGURES_WORK=$(CHECKS)/integration_figures \
+	QDEC_FIGURES_OUT=doc/integration_figures.rst \
+	  openroad -exit -no_init -threads 2 scripts/integration_figures.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration

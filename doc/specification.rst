@@ -861,10 +861,11 @@ macros is pipelined and carries no functional path. The following sketch shows t
 
 The streams sit on the south edge, in the pin order of the neighbouring readout aggregator (ingress,
 west half) and Pauli-frame tracker (egress, east half), with the clocks and resets between them. The
-south pins are on M5 at a pitch of 0.96 um, so the 136 pins span about 131 um between the two macro
-columns. The test pins are on the west edge on M6, at a pitch of 1.28 um, because the west macro
-column blocks M1 to M4 along that edge. The supply pins are the M7 straps (section 11). The
-integration notes give the exact order.
+south pins are on M5. The 66 ingress pins are centred in the west half and the 66 egress pins in
+the east half, each group at a pitch of 1.152 um (about 75 um), and the four clock and reset pins
+sit at the middle at a pitch of 2.304 um. The 34 test pins are on the west edge on M4, at a pitch
+of 0.576 um upwards from 1 um above the core's south edge. The supply pins are the M7 straps
+(section 11). The integration notes give the exact order and positions.
 
 
 11 Power grid and metal stack
