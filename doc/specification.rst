@@ -593,8 +593,9 @@ checks at least 4 steps apart and run without a stall. The builder's self-test r
 of spacing D (88 sharing pairs at distance 3) and a schedule with two checks swapped between two
 steps (two doubled banks). A step that addresses one bank twice is a configuration error. Since every step of a valid
 schedule reads every bank once, a bank doubled in one step is missing in another, and a faulty
-schedule has at least two faulty steps. Status bit 6 reports the error, and the correction and the
-other status fields of such a round are not defined.
+schedule has at least two faulty steps. Status bit 6 reports the error. The fields that such a
+round still defines are listed in the qdec interface datasheet, section 3.5, and section 14.3 gives
+what the bank does.
 
 7.3 Pipeline and pending bits
 -----------------------------
@@ -1048,10 +1049,13 @@ buffers are LVT.
 14 Verification
 ===============
 
-The self-checking testbench drives the ports only and compares every egress packet with the test case
-files that the reference model writes. The files cover four table sets, which are type X, type Z,
-type X with a schedule of spacing D, and type X with a bank conflict. Every answer's tag is checked. The runs
-are listed in the following table.
+14.1 Testbench
+--------------
+
+The self-checking testbench drives the ports only and compares every egress packet with the test
+case files that the reference model writes. The files cover five table sets, which are type X, type
+Z, type X with a schedule of spacing D, type X with a bank conflict, and type X with moved generator
+slots for triple flips. Every answer's tag is checked. The runs are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1067,14 +1071,15 @@ are listed in the following table.
        response packets of at most 8 data words, and the tables loaded again with lanes, slots and
        list entries in another order, which must give the same answers
    * - ``+test=ties``
-     - rounds with equal keys within and across generators, then rounds that saturate posteriors
-       and messages
+     - rounds with equal keys within and across generators, a triple flip on each of the 35 triple
+       subsets (section 14.2), then rounds that saturate posteriors and messages
    * - ``+test=other_type``
      - the type Z table set on the same block
    * - ``+test=spacing``
      - a schedule with sharing checks D steps apart, same results with stalls
    * - ``+test=conflict``
-     - a schedule that addresses one bank twice in a step, tag and status bit 6 checked
+     - a schedule that addresses one bank twice in a step, with the fields that the qdec interface
+       datasheet, section 3.5, defines for such a round checked in every answer
    * - ``+test=errors``
      - unknown packets and tables, long unknown packets, wrong lengths, partial entries,
        out-of-range addresses, rounds before the tables are valid
@@ -1091,6 +1096,82 @@ are listed in the following table.
    * - ``+test=reset_random``
      - resets of either domain or both at random times and lengths from the minimum up, each
        followed by a round answered in full
+
+14.2 Triple flips
+-----------------
+
+Random rounds seldom end with a triple as the best subset of the winning generator. In the shipped
+slot order, subsets 28, 29, 33 and 43 hold three A qubits, and in no generator does SSF flip one of
+them when its syndrome is the whole residual, so the first group of the triple comparison tree
+seldom selects the winner. The triple table set therefore makes every triple subset win by
+construction. It loads NORM = 0, so every message is zero, BP leaves every hard decision at 0, and
+SSF receives the whole syndrome. In 35 generators a triple that SSF flips on its own is moved onto
+the slots of one target subset, and each round is the syndrome of five or six such triples on
+generators with disjoint check lists. The reference model must flip exactly the planned triples
+and end with SSF_ZERO, or the case generator stops.
+
+The model also writes the list of its flips. Before the rounds are sent, the testbench checks that
+every status word gives the listed number of flips, that every correction is the sum of the qubits
+of the listed subsets in the loaded generator table, and that all 35 triple subsets are listed. A
+received packet that matches its expected words then shows each triple at the egress port. The
+check fails on a case folder whose rounds make single flips only.
+
+14.3 Rounds with a bank conflict
+--------------------------------
+
+A schedule that addresses one bank twice in a step makes the bank read and write the entry at the
+bitwise OR of the two entry addresses. The answer of such a round is reproducible but is not a
+decoding of its syndrome, and its residual weight can differ from the weight of the syndrome that
+its correction leaves. The reference model decodes these rounds as if the two reads were made one
+after the other. In the conflict case set, the block's answers equal the model's in the six rounds
+that BP corrects and differ in the other three. The testbench therefore
+checks the fixed fields, the relations between the status fields and the unused qubit bits of each
+answer, as the qdec interface datasheet, section 3.5, lists them. The check fails when the same
+rounds are decoded with a conflict-free schedule, because status bit 6 is then clear.
+
+14.4 Mutants and coverage
+-------------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and
+requires 26 and 14 of them to be caught. All runs together must reach 90% of the RTL's lines and
+branches. The following table gives the results of the testbench described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Required
+     - Result
+   * - mutants over all modules
+     - 26 of 30
+     - 29 of 30 caught
+   * - mutants in control logic
+     - 14 of 20
+     - 18 of 20 caught
+   * - lines and branches
+     - 90%
+     - 100% of 1,248 lines and 477 branches, three exclusions
+
+Mutant 14 inverts a constant bit in the winner selection of the triple comparison tree. It shows
+when a triple of the first group wins, and the triple table set of section 14.2 catches it in its
+first round.
+
+Three survivors change a register only while no port can see it. Survivor 5 gives ``macro_step``
+in ``bp_control`` the reset value 32. The register is loaded from ``fetch_step`` in the first
+cycle after reset, while the message read enable is low. Survivor 92 removes the reset of
+``read_slot_bank`` in the posterior store. The register is loaded from the schedule in every cycle,
+and the value it holds before the first load only travels beside valid bits that are 0 while the
+messages are cleared after reset. Survivor 104 removes the reset term of the clock-gate enable of
+parser word 1, so the word keeps its value through a core reset. Word 1 is read only for a
+syndrome round or for a table entry of two or four words, and both load it first, while tables of
+one word per entry use bits 63 to 0 only.
+
+Neither this specification nor the interface datasheet gives a reset value for these three
+registers. Section 9.2 requires only that every flip-flop other than the FIFO storage words is
+reset. A bench check of their values would have to reach inside the design, which the testbench
+does not do, because its runs are repeated on the flattened mutant netlist and on the gate-level
+netlists, where these names do not exist. The three stay listed as survivors.
 
 
 15 Main risks

@@ -30,6 +30,8 @@ PRIOR = 8
 NORM = 10
 SATURATION_PRIOR = 63
 SATURATION_NORM = 15
+TRIPLE_NORM = 0
+TRIPLE_ROUND_SIZE = 7
 BLOCK_ID = 0x5144454300010004
 ENTRIES_PER_PACKET = 16
 RESPONSE_WORDS = 8
@@ -146,11 +148,17 @@ class Setup:
         pauli = "z" if name == "z" else "x"
         self.tables = product.Tables(matrix, pauli)
         schedule = layers.shipped(self.tables)
+        self.plan = []
         if name == "x_spacing":
             schedule = layers.build_spacing_fault(self.tables, schedule)
         elif name == "x_conflict":
             schedule = layers.build_bank_fault(self.tables, schedule)
         self.schedule = schedule
+        if name == "x_triple":
+            self.plan = triple_plan(self.tables, model.Decoder(self.tables, schedule))
+            for round_plan in self.plan:
+                for generator, target, source in round_plan:
+                    move_triple(self.tables, generator, source, target)
         self.decoder = model.Decoder(self.tables, schedule)
 
 
@@ -289,6 +297,124 @@ def saturation(pool, base, weights):
 
 
 # ============================================================================
+# Triple flips
+# ============================================================================
+
+def subset_slots(subset):
+    return [i for i in range(product.WEIGHT) if model.SUBSETS[subset] >> i & 1]
+
+
+def subset_error(tables, generator, subset):
+    error = [0] * product.QUBITS
+    for i in subset_slots(subset):
+        error[tables.generators[generator][i]] = 1
+    return error
+
+
+def lone_triples(tables, decoder, generator):
+    """Triples of one generator that SSF flips alone when its syndrome is the whole residual."""
+    found = []
+    for subset in range(model.SUBSETS.index(0b111), len(model.SUBSETS)):
+        residual = tables.syndrome(subset_error(tables, generator, subset))
+        result = model.Result()
+        decoder.small_set_flip([0] * product.QUBITS, residual, result)
+        if result.flips == 1 and result.stop == model.STOP_SSF_ZERO and result.winners[0][:2] == (generator, subset):
+            found.append(subset)
+    return found
+
+
+def round_flips(tables, decoder, round_plan):
+    """Flips of SSF on the syndrome of the source triples, with BP taken as leaving no change."""
+    error = [0] * product.QUBITS
+    for generator, _, subset in round_plan:
+        for q, bit in enumerate(subset_error(tables, generator, subset)):
+            error[q] ^= bit
+    result = model.Result()
+    decoder.small_set_flip([0] * product.QUBITS, tables.syndrome(error), result)
+    return result.stop == model.STOP_SSF_ZERO, sorted(winner[:2] for winner in result.winners)
+
+
+def triple_plan(tables, decoder):
+    """Rounds of generators with disjoint check lists, one triple subset of every index each.
+
+    Each entry is (generator, target subset, source subset). The source triple wins alone in the
+    shipped slot order, and its slots are later moved onto those of the target. A generator joins
+    a round only if SSF then still flips exactly the planned triples.
+    """
+    first = model.SUBSETS.index(0b111)
+    targets = list(range(first, len(model.SUBSETS)))
+    met = [{k for k in tables.check_list[g] if k < product.CHECKS} for g in range(product.GENERATORS)]
+    sources = {}
+    used = set()
+    plan = []
+    start = 0
+    while targets:
+        round_plan = []
+        taken = set()
+        for offset in range(product.GENERATORS):
+            generator = (start + offset) % product.GENERATORS
+            if generator in used or met[generator] & taken:
+                continue
+            if generator not in sources:
+                sources[generator] = lone_triples(tables, decoder, generator)
+            if not sources[generator]:
+                continue
+            trial = round_plan + [(generator, targets[0], sources[generator][0])]
+            zero, flips = round_flips(tables, decoder, trial)
+            if not zero or flips != sorted((g, s) for g, _, s in trial):
+                continue
+            round_plan.append((generator, targets.pop(0), sources[generator][0]))
+            used.add(generator)
+            taken |= met[generator]
+            if len(round_plan) == TRIPLE_ROUND_SIZE or not targets:
+                break
+        if not round_plan:
+            raise RuntimeError("x_triple: no generator left for subset %d" % targets[0])
+        plan.append(round_plan)
+        start = (start + 37) % product.GENERATORS
+    return plan
+
+
+def move_triple(tables, generator, source, target):
+    """Qubit slots of one generator permuted so that the source triple sits on the target slots."""
+    moved_from = subset_slots(source)
+    moved_to = subset_slots(target)
+    rest_from = [i for i in range(product.WEIGHT) if i not in moved_from]
+    rest_to = [i for i in range(product.WEIGHT) if i not in moved_to]
+    place = dict(zip(moved_from + rest_from, moved_to + rest_to))
+    qubits = [0] * product.WEIGHT
+    for i, q in enumerate(tables.generators[generator]):
+        qubits[place[i]] = q
+    tables.generators[generator] = qubits
+    tables.masks[generator] = [sum(1 << place[i] for i in range(product.WEIGHT) if mask >> i & 1)
+                               for mask in tables.masks[generator]]
+
+
+def triples(name):
+    """One round per plan entry, its syndrome the sum of the planned triples."""
+    setup = Setup.get(name)
+    rounds = []
+    for index, round_plan in enumerate(setup.plan):
+        error = [0] * product.QUBITS
+        for generator, target, _ in round_plan:
+            for q, bit in enumerate(subset_error(setup.tables, generator, target)):
+                error[q] ^= bit
+        syndrome = setup.tables.syndrome(error)
+        result = setup.decoder.decode(syndrome, PRIOR, TRIPLE_NORM)
+        planned = sorted((generator, target) for generator, target, _ in round_plan)
+        flipped = sorted(winner[:2] for winner in result.winners)
+        if result.stop != model.STOP_SSF_ZERO or result.correction != error or flipped != planned:
+            raise RuntimeError("x_triple round %d: the planned triples are not the flips" % index)
+        rounds.append({
+            "weight": sum(error),
+            "syndrome": syndrome,
+            "result": result,
+            "note": "triples %s" % ", ".join("%d/%d" % pair for pair in planned),
+        })
+    return rounds
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -298,7 +424,15 @@ def write_hex(path, words):
             handle.write("%016x\n" % word)
 
 
-def write_workload(folder, name, rounds):
+def flip_words(rounds):
+    words = []
+    for index, item in enumerate(rounds):
+        for flip, (generator, subset, _) in enumerate(item["result"].winners):
+            words.append(index << 32 | (flip + 1) << 16 | generator << 8 | subset)
+    return words
+
+
+def write_workload(folder, name, rounds, flips=False):
     stimulus = []
     expected = []
     lines = [HEADER, "round weight iterations flips stop residual evaluations note"]
@@ -313,6 +447,8 @@ def write_workload(folder, name, rounds):
             result.residual_weight, result.evaluations, item.get("note", "")))
     write_hex(os.path.join(folder, "rounds_%s.hex" % name), stimulus)
     write_hex(os.path.join(folder, "expected_%s.hex" % name), expected)
+    if flips:
+        write_hex(os.path.join(folder, "flips_%s.hex" % name), flip_words(rounds))
     with open(os.path.join(folder, "%s.txt" % name), "w") as handle:
         handle.write("\n".join(line.rstrip() for line in lines) + "\n")
     return rounds
@@ -340,6 +476,7 @@ Folder         Contents
 ``z``          type Z tables with the shipped schedule, same qubit numbering
 ``x_spacing``  type X tables, schedule with sharing checks 3 steps apart
 ``x_conflict`` type X tables, schedule in which two steps each read one bank twice
+``x_triple``   type X tables with the qubit slots of 35 generators moved, NORM {triple_norm}
 =============  ================================================================
 
 Files
@@ -360,6 +497,9 @@ File                          Format
                               stop reason, residual weight, evaluations, note
 ``read_requests.hex``         (x only) one read request per table, whole table, registers last
 ``read_expected.hex``         (x only) the response packets, at most 8 data words each
+``flips_NAME.hex``            (x_triple only) one word a flip: round in bits 47:32, flip
+                              number from 1 in bits 23:16, generator in bits 15:8 and
+                              subset index in bits 5:0
 ============================  ==============================================================
 
 ``config.hex`` writes PRIOR {prior} and NORM {norm}. The workload ``saturation`` is run after
@@ -367,21 +507,58 @@ File                          Format
 ``read_expected.hex`` assumes that the requests follow ``config.hex`` after a core reset,
 before any syndrome round, so the register ROUNDS reads 0 and STATUS reads 0.
 The rounds of ``x_conflict`` are decoded as if the doubled bank reads were done one after
-the other, and every status word has bit 6 set.
+the other, and every status word has bit 6 set. The block decodes such rounds otherwise, so the
+testbench compares only what the interface datasheet defines for a round with a bank conflict.
+The folder ``x_triple`` is described in its own ``README.rst``.
+"""
+
+
+TRIPLE_README = """\
+Triple flips
+============
+
+This table set makes SSF flip a triple of every one of the 35 triple subsets (28 to 62), so that
+every group of the triple comparison tree in the candidate evaluator selects a winner at least once.
+The tables are the type X tables with the shipped schedule, except that the qubit slots of 35
+generators are permuted. In each of them, a triple that SSF flips on its own in the shipped slot
+order is moved onto the slots of one target subset. ``config.hex`` writes PRIOR {prior} and NORM {norm}.
+With NORM {norm} every message is zero, so BP leaves every posterior at +PRIOR, runs all 10
+iterations, and hands the whole syndrome to SSF.
+
+Each of the {rounds} rounds of ``rounds_triple.hex`` is the syndrome of five or six moved triples on
+generators whose check lists are disjoint. A generator joins a round only if the reference model
+then flips exactly the planned triples, each in one flip, and ends with SSF_ZERO. The generator
+script stops with an error when it cannot build such a set.
+
+``flips_triple.hex`` lists every flip of the reference model. Before it sends the rounds, the
+``ties`` run of the testbench checks that NORM is 0, that the status word of every round gives the
+listed number of flips and SSF_ZERO, that the correction of every round is the sum of the qubits of
+its listed subsets in the loaded generator table, and that every triple subset is listed. Each
+received packet is then compared word by word, so a match shows every triple at the egress port.
+
+The check was run once on a folder of the same layout whose three rounds are single-qubit errors,
+so that every flip is a single. The run ended with::
+
+   MISMATCH x_triple/triple flips no triple of 35 of the 35 triple subsets, the first is subset 28
+   BENCH FAIL: 1 mismatches, 17 checks passed
+
+To repeat it, write such a folder under a scratch case root that also holds the ``x`` folder, and
+run the bench with ``+test=ties +cases=ROOT``.
 """
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--workers", type=int, default=WORKERS)
     arguments = parser.parse_args()
     root = os.path.normpath(arguments.out)
-    for name in ("x", "z", "x_spacing", "x_conflict"):
+    for name in ("x", "z", "x_spacing", "x_conflict", "x_triple"):
         os.makedirs(os.path.join(root, name), exist_ok=True)
 
     with open(os.path.join(root, "README.rst"), "w") as handle:
         handle.write(README.format(prior=PRIOR, norm=NORM, saturation_prior=SATURATION_PRIOR,
-                                   saturation_norm=SATURATION_NORM))
+                                   saturation_norm=SATURATION_NORM, triple_norm=TRIPLE_NORM))
 
     # configuration and read-back
     for name in ("x", "z", "x_spacing", "x_conflict"):
@@ -395,9 +572,16 @@ def main():
     write_hex(os.path.join(root, "x", "read_requests.hex"), requests)
     write_hex(os.path.join(root, "x", "read_expected.hex"), responses)
 
+    # triple flips
+    setup = Setup.get("x_triple")
+    folder = os.path.join(root, "x_triple")
+    write_hex(os.path.join(folder, "config.hex"), config_packets(setup.tables, setup.schedule, 4, PRIOR, TRIPLE_NORM))
+    summary = {"x_triple/triple": write_workload(folder, "triple", triples("x_triple"), flips=True)}
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(TRIPLE_README.format(prior=PRIOR, norm=TRIPLE_NORM, rounds=len(setup.plan)))
+
     # workloads
-    summary = {}
-    with multiprocessing.Pool(WORKERS) as pool:
+    with multiprocessing.Pool(arguments.workers) as pool:
         x_short = short(pool, "x")
         summary["x/short"] = write_workload(os.path.join(root, "x"), "short", x_short)
         summary["x/sustained"] = write_workload(

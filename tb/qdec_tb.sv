@@ -19,7 +19,6 @@ module qdec_tb;
   localparam real         EDGE_MARGIN  = 0.08;
   localparam real         RESET_MIN_NS = 32.0;
   localparam int          REPORT_LIMIT = 40;
-  localparam string       CASES        = "tests/cases";
 
   // egress_ready modes
   localparam int READY_ALWAYS = 0;
@@ -43,6 +42,7 @@ module qdec_tb;
   real   link_period = 2.0;
   real   link_start  = 0.371;
   real   watchdog_us = 2000.0;
+  string cases_root  = "tests/cases";
 
   // ==========================================================================
   // Design
@@ -452,12 +452,37 @@ module qdec_tb;
     return 1'b1;
   endfunction
 
-  // A round whose schedule reads one bank twice defines only its header fields and bit 6
+  // A round whose schedule reads one bank twice has open counts and correction bits, but its
+  // fixed fields, the relations between its status fields and its unused qubit bits are defined
   function automatic bit conflict_matches(input packet_t expected);
+    logic [63:0] status;
+    int          iterations;
+    int          flips;
+    int          weight;
+    int          stop;
+    bit          valid;
     if (rx_count < 1) begin
       return 1'b1;
     end
-    return rx_word[0][63:48] == expected.word[0][63:48] && rx_word[0][6] == 1'b1;
+    status     = rx_word[0];
+    iterations = int'(status[39:32]);
+    flips      = int'(status[31:24]);
+    weight     = int'(status[23:16]);
+    stop       = int'(status[1:0]);
+    valid      = status[63:48] == expected.word[0][63:48] && status[47:40] == 8'h0 && status[15:7] == 9'h0 &&
+                 status[6] && status[3:2] == 2'b00;
+    valid      = valid && iterations >= 1 && iterations <= 10 && flips <= 24;
+    valid      = valid && status[5] == (weight != 0) && status[4] == (stop == 0);
+    case (stop)
+      0:       valid = valid && flips == 0 && weight == 0;
+      1:       valid = valid && flips >= 1 && weight == 0;
+      2:       valid = valid && weight != 0;
+      default: valid = valid && flips == 24 && weight != 0;
+    endcase
+    if (rx_count == 8) begin
+      valid = valid && rx_word[7][63:16] == 48'h0;
+    end
+    return valid;
   endfunction
 
   function automatic bit packet_matches(input packet_t expected, input bit cut);
@@ -1083,7 +1108,7 @@ module qdec_tb;
     int          table_id;
     int          address;
     int          per;
-    path = {CASES, "/", set_name, "/", file_name};
+    path = {cases_root, "/", set_name, "/", file_name};
     foreach (config_mem[i]) begin
       config_mem[i] = NO_WORD;
     end
@@ -1124,8 +1149,8 @@ module qdec_tb;
   task automatic load_rounds(input string set_name, input string workload);
     string rounds_path;
     string answers_path;
-    rounds_path  = {CASES, "/", set_name, "/rounds_", workload, ".hex"};
-    answers_path = {CASES, "/", set_name, "/expected_", workload, ".hex"};
+    rounds_path  = {cases_root, "/", set_name, "/rounds_", workload, ".hex"};
+    answers_path = {cases_root, "/", set_name, "/expected_", workload, ".hex"};
     foreach (rounds_mem[i]) begin
       rounds_mem[i]  = NO_WORD;
       answers_mem[i] = NO_WORD;
@@ -1158,10 +1183,10 @@ module qdec_tb;
     request_length.delete();
     reply_start.delete();
     reply_length.delete();
-    path = {CASES, "/", set_name, "/read_requests.hex"};
+    path = {cases_root, "/", set_name, "/read_requests.hex"};
     $readmemh(path, requests_mem);
     frame_packets(path, 1);
-    path = {CASES, "/", set_name, "/read_expected.hex"};
+    path = {cases_root, "/", set_name, "/read_expected.hex"};
     $readmemh(path, replies_mem);
     frame_packets(path, 2);
   endtask
@@ -1336,7 +1361,7 @@ module qdec_tb;
   task automatic test_ties();
     configure("x", "config.hex");
     run_workload("x", "ties");
-    test_lowest_triple();
+    test_triples();
     configure("x", "config_saturation.hex");
     run_workload("x", "saturation");
   endtask
@@ -1367,53 +1392,137 @@ module qdec_tb;
   endtask
 
   // ==========================================================================
-  // Test: lowest triple of a generator
+  // Test: a triple flip on every triple subset
   // ==========================================================================
 
-  // The first flip of x/short round 6 takes generator 124 with the triple in its qubit slots
-  // 2, 3 and 6, and no other subset of it reaches that key. Moving these slots to 0, 1 and 2
-  // makes the triple subset 28, the lowest one, and the reference model gives the shipped
-  // answer for this order. No shipped round flips a triple of the first triple group.
-  localparam int TRIPLE_ROUND     = 6;
-  localparam int TRIPLE_GENERATOR = 124;
-  localparam int TRIPLE_MOVE [7]  = '{3, 4, 0, 1, 5, 6, 2};
+  localparam int FIRST_TRIPLE = 28;
+  localparam int ROUNDS_MAX   = 64;
 
-  function automatic int submit_entry_write(input int table_id, input int address);
-    logic [63:0] words[$];
-    int          per;
-    per = entry_words(table_id);
-    words.push_back(request_header(PKT_WRITE, table_id, address, 0, per));
-    for (int w = 0; w < per; w++) begin
-      words.push_back(table_image[table_id][address][64 * w +: 64]);
-    end
-    return submit(words);
-  endfunction
+  logic [63:0] flips_mem [WORDS_MAX];
 
-  task automatic test_lowest_triple();
-    logic [255:0] qubits;
-    logic [255:0] masks;
-    load_rounds("x", "short");
-    if (round_count <= TRIPLE_ROUND || answers_mem[8 * TRIPLE_ROUND][31:24] == 8'd0) begin
-      fail($sformatf("x/short round %0d is missing or makes no flip", TRIPLE_ROUND));
-    end
-
-    // qubit slots of one generator moved
-    qubits = '0;
-    masks  = '0;
+  // Singles, then pairs, then triples, each in lexicographic order
+  function automatic logic [6:0] subset_mask(input int subset);
+    logic [6:0] mask;
+    int         count;
+    mask  = '0;
+    count = 0;
     for (int i = 0; i < 7; i++) begin
-      qubits[9 * TRIPLE_MOVE[i] +: 9] = table_image[TABLE_GEN_QUBITS][TRIPLE_GENERATOR][9 * i +: 9];
-      for (int j = 0; j < 16; j++) begin
-        masks[7 * j + TRIPLE_MOVE[i]] = table_image[TABLE_QUBIT_MASK][TRIPLE_GENERATOR][7 * j + i];
+      if (count == subset) begin
+        mask = 7'(1 << i);
+      end
+      count++;
+    end
+    for (int i = 0; i < 7; i++) begin
+      for (int k = i + 1; k < 7; k++) begin
+        if (count == subset) begin
+          mask = 7'((1 << i) | (1 << k));
+        end
+        count++;
       end
     end
-    table_image[TABLE_GEN_QUBITS][TRIPLE_GENERATOR] = qubits;
-    table_image[TABLE_QUBIT_MASK][TRIPLE_GENERATOR] = masks;
-    void'(submit_entry_write(int'(TABLE_GEN_QUBITS), TRIPLE_GENERATOR));
-    void'(submit_entry_write(int'(TABLE_QUBIT_MASK), TRIPLE_GENERATOR));
+    for (int i = 0; i < 7; i++) begin
+      for (int k = i + 1; k < 7; k++) begin
+        for (int m = k + 1; m < 7; m++) begin
+          if (count == subset) begin
+            mask = 7'((1 << i) | (1 << k) | (1 << m));
+          end
+          count++;
+        end
+      end
+    end
+    return mask;
+  endfunction
 
-    void'(submit_round(TRIPLE_ROUND, next_tag(), $sformatf("x/short round %0d, triple moved to the first slots",
-                                                           TRIPLE_ROUND)));
-    drain(20000.0, "lowest triple");
+  // With NORM 0 every message is zero, so BP leaves every hard decision at 0 and the correction
+  // is the sum of the flipped subsets. The expected answers are checked against the flip list and
+  // the loaded tables before the rounds are sent, so a matching packet shows each triple at the port.
+  task automatic test_triples();
+    logic [447:0] flipped [ROUNDS_MAX];
+    int           flip_count [ROUNDS_MAX];
+    bit           covered [SUBSETS];
+    logic [63:0]  flip;
+    logic [6:0]   mask;
+    logic [63:0]  status;
+    int           round;
+    int           generator;
+    int           qubit;
+    int           missing;
+    int           first_missing;
+    string        path;
+
+    configure("x_triple", "config.hex");
+    if (config_norm != 64'h0) begin
+      fail("x_triple/config.hex does not set NORM to 0");
+    end
+    load_rounds("x_triple", "triple");
+    if (round_count > ROUNDS_MAX) begin
+      fail($sformatf("x_triple/triple holds %0d rounds, more than %0d", round_count, ROUNDS_MAX));
+      round_count = ROUNDS_MAX;
+    end
+
+    // flip list of the reference model
+    foreach (flips_mem[i]) begin
+      flips_mem[i] = NO_WORD;
+    end
+    path = {cases_root, "/x_triple/flips_triple.hex"};
+    $readmemh(path, flips_mem);
+    foreach (flipped[r]) begin
+      flipped[r]    = '0;
+      flip_count[r] = 0;
+    end
+    foreach (covered[s]) begin
+      covered[s] = 1'b0;
+    end
+    for (int i = 0; i < WORDS_MAX && flips_mem[i] != NO_WORD; i++) begin
+      flip      = flips_mem[i];
+      round     = int'(flip[47:32]);
+      generator = int'(flip[15:8]);
+      if (round >= round_count || int'(flip[5:0]) >= SUBSETS || generator >= table_depth(int'(TABLE_GEN_QUBITS))) begin
+        fail($sformatf("%s word %0d names no round, generator or subset: %h", path, i, flip));
+        continue;
+      end
+      mask = subset_mask(int'(flip[5:0]));
+      for (int slot = 0; slot < 7; slot++) begin
+        if (mask[slot]) begin
+          qubit = int'(table_image[TABLE_GEN_QUBITS][generator][9 * slot +: 9]);
+          flipped[round][qubit] = ~flipped[round][qubit];
+        end
+      end
+      flip_count[round]++;
+      if (int'(flip[5:0]) >= FIRST_TRIPLE) begin
+        covered[flip[5:0]] = 1'b1;
+      end
+    end
+
+    // answers against the flip list
+    for (int r = 0; r < round_count; r++) begin
+      status = answers_mem[8 * r];
+      if (int'(status[31:24]) != flip_count[r] || status[1:0] != 2'd1) begin
+        fail($sformatf("x_triple/triple round %0d: status %h, but the flip list gives %0d flips", r, status,
+                       flip_count[r]));
+      end
+      for (int w = 0; w < 7; w++) begin
+        if (answers_mem[8 * r + 1 + w] != flipped[r][64 * w +: 64]) begin
+          fail($sformatf("x_triple/triple round %0d: correction word %0d is not the sum of the listed flips", r, w));
+        end
+      end
+    end
+
+    // every triple subset flipped
+    missing       = 0;
+    first_missing = 0;
+    for (int s = SUBSETS - 1; s >= FIRST_TRIPLE; s--) begin
+      if (!covered[s]) begin
+        missing++;
+        first_missing = s;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("x_triple/triple flips no triple of %0d of the %0d triple subsets, the first is subset %0d",
+                     missing, SUBSETS - FIRST_TRIPLE, first_missing));
+    end
+
+    run_workload("x_triple", "triple");
   endtask
 
   // ==========================================================================
@@ -1919,6 +2028,7 @@ module qdec_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("link_period_ns=%f", link_period));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("cases=%s", cases_root));
     random_state = 32'h9e37_79b9 ^ 32'(seed);
     $display("NOTE test %s seed %0d core period %0.3f ns link period %0.3f ns", test_name, seed, core_period,
              link_period);
