@@ -142,3 +142,69 @@ table with its severity, the fix or the reason for none, and the test or run tha
        model computes N_max = 59, because a triple of three B qubits never wins, which bounds SSF at
        1,909 cycles with the planned flip overhead.
      - testbench run +test=workload (worst-case rounds of 10 iterations and 24 flips)
+   * - R16
+     - The floorplan derived the die from the synthesized area, so any netlist change after RTL
+       freeze would have moved the frozen outline.
+     - medium
+     - Die and core stand as figures in the flow settings. The floorplan reports the 46%
+       derivation beside them, and the specification's goal holds the die area.
+     - target check ``frozen_outline`` on the placed and the routed database, shown failing on a
+       die one site wider (``make check-targets-fault``)
+   * - R17
+     - The specification planned about 50,000 cells, and the design has 63,235 at L = 4. The
+       posterior store, the BP control and the hand-off register are far over their estimates.
+     - medium
+     - The planned size is the measured count, with an account by unit and kind from the
+       synthesized netlist (specification, Section 5). Two groups that do not change the
+       behaviour are listed as area-recovery findings, and the frozen RTL keeps them.
+     - ``make cell-account``, which fails on a wrong total
+   * - R18
+     - The specification accepts 3 to 6 lanes, but the bank function of 7L banks has no
+       conflict-free schedule at L = 3, 5 or 6, so such a build would run with bank conflicts.
+     - high
+     - The top level stops elaboration at any lane count but four, and the specification states
+       that another count needs a bank function of its own.
+     - ``make lane-count`` (3, 5 and 6 stop, 4 elaborates), shown failing on RTL without the stop
+       (``make lane-count-fault``)
+   * - R19
+     - The ECO session read no don't-use list, and its hold repair placed three HB4xp67 cells that
+       the rest of the flow bars.
+     - low
+     - One list (``flow/cells.mk``) serves every stage that repairs, the ECO stage included.
+     - target check ``barred_masters`` on the placed and the routed database, shown failing on a
+       swapped buffer and on run 11's routed database
+   * - R20
+     - Hold repair adds 11,102 buffers, 13% of the cells. 86% sit on scan shift paths between
+       neighbouring flip-flops, and 5,273 of them only reach the 15 ps repair margin.
+     - low
+     - None in this release. The margin covers the step from global-route estimates to extracted
+       parasitics, and moving it to the ECO stage needs a full run. Listed as an area-and-power
+       finding.
+     - record 13 of the run table
+   * - R21
+     - Mutant 14 (the triple comparison tree) was caught only because one round of one case set
+       happened to flip a triple, which new case files would lose.
+     - medium
+     - A triple table set makes every triple subset win by construction, and the testbench checks
+       the flip list against the answers.
+     - testbench run +test=ties, shown failing on a case folder of single flips; mutant run
+   * - R22
+     - A bank-conflict round defined only its header and status bit 6. The bank reads and writes
+       the OR of the two entries, and the residual weight can disagree with the correction.
+     - low
+     - The interface datasheet defines the fixed fields, value ranges and field relations of such
+       a round. The reference model does not reproduce the merged read, so the other fields stay
+       undefined.
+     - testbench run +test=conflict, shown failing on a conflict-free schedule
+   * - R23
+     - Mutants 5, 92 and 104 change registers only while no port can see them.
+     - low
+     - None. No document gives those reset values, and the testbench stays at the ports. The
+       argument for each is in the specification, Section 14.4.
+     - mutant run, three survivors listed
+   * - R24
+     - The stage stamps hashed file paths with the content, so a build folder at another path
+       rebuilt from synthesis.
+     - low
+     - Inputs are named relative to the build folder, the checkout or the kit.
+     - a copied build folder at another path rebuilt nothing
