@@ -1,9 +1,19 @@
 # ============================================================================
-# handoff.tcl          timing model and abstract of the routed block
+# handoff.tcl          timing models, constraints and abstract of the block
 # ============================================================================
 
-set corner  $env(QDEC_HANDOFF_CORNER)
-set handoff $env(QDEC_HANDOFF_DIR)
+# The constraints are evaluated at the top level, so these names must stay
+# clear of the variables that qdec.sdc sets
+set handoff_corner $env(QDEC_HANDOFF_CORNER)
+set handoff_mode   $env(QDEC_HANDOFF_MODE)
+set handoff_dir    $env(QDEC_HANDOFF_DIR)
+set handoff_work   $env(QDEC_HANDOFF_WORK)
+set handoff_target $env(QDEC_HANDOFF_TARGET)
+
+if {$handoff_mode ni {func shift}} {
+  error "QDEC_HANDOFF_MODE is $handoff_mode, not func or shift"
+}
+file mkdir $handoff_work
 
 # ----------------------------------------------------------------------------
 # Libraries of one corner
@@ -12,10 +22,10 @@ set handoff $env(QDEC_HANDOFF_DIR)
 # Each corner is written in a session of its own. With several corners loaded,
 # the fast model takes the slow clock-to-output and hides hold at the top.
 set kit_corners {SS WC TT TC FF BC}
-if {![dict exists $kit_corners $corner]} {
-  error "QDEC_HANDOFF_CORNER is $corner, not one of SS, TT or FF"
+if {![dict exists $kit_corners $handoff_corner]} {
+  error "QDEC_HANDOFF_CORNER is $handoff_corner, not one of SS, TT or FF"
 }
-set kit_corner [dict get $kit_corners $corner]
+set kit_corner [dict get $kit_corners $handoff_corner]
 
 suppress_message STA 1212
 foreach lib_file $env(${kit_corner}_NLDM_LIB_FILES) {
@@ -37,12 +47,16 @@ read_db $env(RESULTS_DIR)/6_final.odb
 # serves SS, TT and FF alike
 read_spef $env(RESULTS_DIR)/6_final.spef
 
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDefUnits]
+set die_area [expr {double([$die dx]) * [$die dy] / $micron / $micron}]
+
 # ----------------------------------------------------------------------------
-# Functional constraints
+# Constraints of the mode
 # ----------------------------------------------------------------------------
 
 set clock_tree_built 1
-source $env(QDEC_FLOW)/constraints/func.sdc
+source $env(QDEC_FLOW)/constraints/$handoff_mode.sdc
 
 # write_timing_model adds the driving cell of a clock port to every arc of the
 # model, so the port constraints are read with the clock ports undriven.
@@ -50,10 +64,13 @@ set sdc_file $env(QDEC_FLOW)/constraints/qdec.sdc
 set channel [open $sdc_file]
 set constraints [read $channel]
 close $channel
-set undriven_clocks [regsub {(\nset_driving_cell [^\n]*)\[all_inputs\]\n} $constraints \
-                       "\\1\[all_inputs -no_clocks\]\n" constraints]
-if {$undriven_clocks != 1} {
+if {![regexp {\n(set_driving_cell [^\n]*\[all_inputs\])\n} $constraints -> port_drivers]} {
   error "$sdc_file has no set_driving_cell on \[all_inputs\] to take off the clock ports"
+}
+regsub {(\nset_driving_cell [^\n]*)\[all_inputs\]\n} $constraints "\\1\[all_inputs -no_clocks\]\n" constraints
+set derates [regexp -all -inline -line {^set_timing_derate .*$} $constraints]
+if {[llength $derates] == 0} {
+  error "$sdc_file sets no timing derate"
 }
 eval $constraints
 
@@ -64,27 +81,74 @@ read_spef $env(RESULTS_DIR)/6_final.spef
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name qdec_$corner -cell_name qdec $handoff/qdec_$corner.lib
+# The functional model also serves the scan shift. A shift-mode model would have
+# no arcs at scan ports 0, 1 and 15, because with scan_en high the kit's ICG
+# disables its rising CLK to GCLK arc and the registers behind clock gates get
+# no capture edge.
+if {$handoff_mode eq "func"} {
+  set model qdec_$handoff_corner
+
+  # The chip applies its own derates to the model, so the block's are taken off
+  unset_timing_derate
+
+  # The model must come before any other timing. The reduced parasitics keep the
+  # port loads once timed, and write_timing_model would count them twice.
+  write_timing_model -library_name $model -cell_name qdec $handoff_work/$model.lib
+  exec $env(QDEC_PYTHON) $env(QDEC_FLOW)/liberty_view.py $handoff_work/$model.lib $handoff_dir/$model.lib \
+    --area $die_area --comment "qdec at $handoff_corner, written by make $handoff_target"
+
+  # Port timing of the block itself, with the loads back
+  read_spef $env(RESULTS_DIR)/6_final.spef
+  source $env(QDEC_FLOW)/model_compare.tcl
+  write_port_timing $compare_ports $handoff_work/${model}_block.txt
+
+  # Derates back for the constraint view
+  foreach derate $derates {
+    eval $derate
+  }
+}
+
+# Back to the constraints as signed off, with every input driven
+eval $port_drivers
 
 # ----------------------------------------------------------------------------
-# Abstract on the seven-layer technology
+# Constraints and netlist of the sign-off
 # ----------------------------------------------------------------------------
 
-if {$corner eq "SS"} {
+if {$handoff_corner eq "SS"} {
+  set sdc_name qdec_$handoff_mode.sdc
+  write_sdc -no_timestamp $handoff_work/$sdc_name
+  set channel [open $handoff_work/$sdc_name]
+  set written [read $channel]
+  close $channel
+  set channel [open $handoff_dir/$sdc_name w]
+  puts $channel "# Generated by make $handoff_target from the $handoff_mode mode constraints on the routed block."
+  puts $channel "# Times in ps, capacitances in fF."
+  puts -nonewline $channel $written
+  close $channel
+}
+
+if {$handoff_corner eq "SS" && $handoff_mode eq "func"} {
+  write_verilog -include_pwr_gnd $handoff_dir/qdec_pg.v
+
+  # --------------------------------------------------------------------------
+  # Abstract on the seven-layer technology
+  # --------------------------------------------------------------------------
+
   foreach layer {V7 M8 V8 M9} {
     if {[[[ord::get_db] getTech] findLayer $layer] ne "NULL"} {
       error "the database technology holds $layer, so it is not the seven-layer set-up"
     }
   }
 
-  write_abstract_lef -bloat_occupied_layers $handoff/qdec.lef
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/qdec.lef
 
-  set channel [open $handoff/qdec.lef]
+  set channel [open $handoff_dir/qdec.lef]
   set abstract [read $channel]
   close $channel
   foreach layer {V7 M8 V8 M9} {
     if {[regexp -line "^\\s*LAYER $layer ;" $abstract]} {
-      error "$handoff/qdec.lef has a shape on $layer"
+      error "$handoff_dir/qdec.lef has a shape on $layer"
     }
   }
 }
