@@ -5,6 +5,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
+# The stage starts from a database, so the don't-use list of the other stages
+# is not in force here. Repair without it would pick barred cells (HB*xp67).
+if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  error "eco: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(QDEC_PORT_BUFFER)]
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
@@ -15,6 +22,16 @@ proc slack_lines {report label} {
       $label $corner $kind [sta::worst_slack -corner $corner -$kind] \
       [sta::total_negative_slack -corner $corner -$kind]]
   }
+  flush $report
+}
+
+# The kit's extraction rules have one corner, so the same SPEF is read for both
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -22,18 +39,13 @@ proc slack_lines {report label} {
 # ----------------------------------------------------------------------------
 
 # Via resistances of the platform's RC set-up, in ohms a cut, since the
-# technology LEF gives none. The kit's extraction rules have one corner, so
-# the same SPEF is read for both.
+# technology LEF gives none
 set tech [ord::get_db_tech]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
   [$tech findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
+extract_corners $::env(RESULTS_DIR)/5_4_eco.spef
 slack_lines $report before
 
 set before {}
@@ -129,25 +141,38 @@ slack_lines $report repair
 # ----------------------------------------------------------------------------
 
 set changed {}
-set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set cell [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
-    lappend changed $inst
-    dict set changed_names $name 1
-    puts $report [format "added    %-48s %s" $name [[$inst getMaster] getName]]
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    dict set changed_names $name 1
-    puts $report [format "resized  %-48s %s to %s" $name [dict get $before $name] \
-      [[$inst getMaster] getName]]
+    dict set changed $name $inst
+    puts $report [format "added    %-48s %s" $name $cell]
+  } elseif {[dict get $before $name] ne $cell} {
+    dict set changed $name $inst
+    puts $report [format "resized  %-48s %s to %s" $name [dict get $before $name] $cell]
   }
 }
-puts $report "cells added or resized [llength $changed]"
+puts $report "cells added or resized [dict size $changed]"
+
+set barred 0
+dict for {name inst} $changed {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr barred
+      puts $report "barred   $name [[$inst getMaster] getName]"
+      break
+    }
+  }
+}
+puts $report "cells of barred masters among them $barred"
+if {$barred > 0} {
+  close $report
+  error "eco: $barred added or resized cells of barred masters"
+}
 
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -157,20 +182,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-filler_placement $::env(FILL_CELLS)
 global_connect
 
 # ----------------------------------------------------------------------------
 # Routing from the new guides
 # ----------------------------------------------------------------------------
 
-# Detailed routing around the old wires stopped with DRT-1231 (a pin without
-# an access point) on a flip-flop that the ECO did not touch, and with guides
-# left on the changed nets alone it began with 3.2 million violations, since
-# the router laid new wires over the kept ones. Every signal and clock wire is
-# therefore removed, and the whole block is routed again from the incremental
-# global route, which differs from the stage's own only on the changed nets.
+# The whole block is routed again, because routing the changed nets alone
+# around the kept wires has not reached 0 violations. After the extraction
+# above the router misread the kept wires (3.2 million violations in its first
+# iteration). With the SPEF read from file it stopped with DRT-1231 on the D
+# pin of a flip-flop in g_bank[22] that the ECO does not touch, as it does on
+# the unchanged database. With that net rerouted too, it still had 3,488
+# violations after two iterations of 13.5 minutes each, no faster than a full
+# pass over the block.
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
@@ -181,6 +206,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts $report "wires removed from $rerouted nets"
+flush $report
 
 set drt_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
@@ -192,6 +218,18 @@ detailed_route {*}$drt_args
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
+
+# Fillers go in after routing, as in the flow's own fill step
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Timing after the reroute
+# ----------------------------------------------------------------------------
+
+extract_corners $::env(RESULTS_DIR)/5_4_eco_routed.spef
+slack_lines $report routed
 puts $report "buffers added [llength $added]"
 close $report
 
