@@ -224,13 +224,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+write_db $::env(RESULTS_DIR)/5_route.odb
+
 # ----------------------------------------------------------------------------
 # Timing after the reroute
 # ----------------------------------------------------------------------------
 
+# Extraction rewrites the routed wires in the session's database. Written
+# after it, run 15's database lost M2 shapes in the GDS (31,367 V1 enclosure
+# markers), so the database is written first and the extraction only reports.
 extract_corners $::env(RESULTS_DIR)/5_4_eco_routed.spef
 slack_lines $report routed
 puts $report "buffers added [llength $added]"
 close $report
-
-write_db $::env(RESULTS_DIR)/5_route.odb
