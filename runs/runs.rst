@@ -157,3 +157,36 @@ those of the placed or routed design without taps and fillers.
      - 20,084
      - 83,101
      - 012-clean-signoff
+   * - 13
+     - 84f5744
+     - analysis of run 11's routed database, no flow run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 013-hold-buffer-classes
+   * - 14
+     - be45c03
+     - ECO stage on a copy of run 9's routed database, 6 threads, flow's own extraction
+     - +13.7
+     - 0
+     - +7.5
+     - 0
+     - -
+     - -
+     - 83,102
+     - 014-eco-route
+   * - 15
+     - 9f86dd0 to route, be45c03 from the ECO, clean clone
+     - make signoff, SIGNOFF FAIL (drc, lvs, routing)
+     - +21.3
+     - 0
+     - +7.8
+     - 0
+     - 31,367 V1.M2.EN.2 and 52 more
+     - 20,084
+     - 83,102
+     - 015-release-drc-lvs
