@@ -190,3 +190,14 @@ those of the placed or routed design without taps and fillers.
      - 20,084
      - 83,102
      - 015-release-drc-lvs
+   * - 16
+     - d436d75 from the ECO on run 15's clone
+     - make signoff and signoff run --release, SIGNOFF PASS, nothing pending
+     - +21.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 20,084
+     - 83,102
+     - 016-release
