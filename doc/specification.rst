@@ -420,17 +420,26 @@ The estimate covered the storage and one crossbar. Two thirds of the ``bp_stage`
 the final pass at an 8-bit index each, which takes four 192-to-1 selections and a compare against
 each lane's index for every bit. The rest is the 256-bit schedule word register with its load and
 reset (1,702 cells) and ``bp_control`` (511 cells, within the estimate). The ``round_handoff``
-register of 607 bits has one reset gate and, in the hierarchical count, one output inverter for
-each bit, since the ASAP7 flip-flop has an inverted output only.
+register of 607 bits had one reset gate for each payload bit in release 1.0 and, in the
+hierarchical count, one output inverter for each bit, since the ASAP7 flip-flop has an inverted
+output only.
 
 No cell of the flat netlist is structurally dead. Every cell lies in the input cone of an output
 port or a macro input, no output is unloaded and no two flip-flops share their data input and
-clock. Two groups are functional in the netlist but do not change the block's behaviour, and are
-kept in the frozen RTL as area-recovery findings. The reset of the hand-off payload (606 NOR2
-cells, 53 um2) is never read, because the flip sequencer samples the payload only on an accepted
-hand-off and masks it during its own reset. The 2,248 pipeline data flip-flops of the posterior
-store are reset, although only their 112 hit bits need it. The second finding was not checked bit
-by bit.
+clock. Two groups in the release 1.0 netlist were functional but did not change the block's
+behaviour, and were kept in the frozen RTL as area-recovery findings.
+
+The reset of the hand-off payload (606 NOR2 cells, 53 um2) was never read, and it has been removed.
+The flip sequencer takes ``ho_tag``, ``ho_iterations``, ``ho_conflict`` and ``ho_error`` into its
+round status only on an accepted hand-off (``accept``, which needs ``ho_valid``). It loads
+``ho_hard`` and ``ho_residual`` into the correction and the syndrome on the same condition or
+during its own reset, and in reset the load is masked with ``load_kept`` low, so both registers
+clear whatever the payload holds. The payload clock gate therefore opens on a load only. Before,
+it also opened during reset so that the reset was seen. Only ``full`` keeps its reset, because it
+drives ``ho_valid``.
+
+The 2,248 pipeline data flip-flops of the posterior store are reset, although only their 112 hit
+bits need it. This finding was not checked bit by bit.
 
 The memory wrappers (``sram_*``), ``clock_gate`` and ``sync_cell`` hold the macros, the ICG cells
 and the synchronizers. The lane count L sets the number of lanes, banks and message memories. It is
@@ -697,7 +706,8 @@ reset at once and release it on the second rising clock edge after the input ris
 only flip-flops with an asynchronous reset and are not on a scan chain. In test mode the
 synchronizer is bypassed and the reset comes from the pin. Every other flip-flop resets
 synchronously from its domain's synchronized reset, because the ASAP7 scan flip-flops have no reset
-pin. The FIFO storage words are not reset. Both clocks must run while either reset is asserted.
+pin. The FIFO storage words, the posterior words and the hand-off payload are not reset. Both
+clocks must run while either reset is asserted.
 
 Each domain's synchronized reset reaches the other domain through a ``sync_cell``, as
 ``core_active`` in the link domain and ``link_active`` in the core domain. While ``link_active`` is
@@ -1168,7 +1178,7 @@ syndrome round or for a table entry of two or four words, and both load it first
 one word per entry use bits 63 to 0 only.
 
 Neither this specification nor the interface datasheet gives a reset value for these three
-registers. Section 9.2 requires only that every flip-flop other than the FIFO storage words is
+registers. Section 9.2 requires only that every flip-flop other than the groups it lists is
 reset. A bench check of their values would have to reach inside the design, which the testbench
 does not do, because its runs are repeated on the flattened mutant netlist and on the gate-level
 netlists, where these names do not exist. The three stay listed as survivors.

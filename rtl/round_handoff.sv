@@ -49,32 +49,24 @@ module round_handoff
     end
   end
 
-  // Payload clock runs only on a load, and during reset so that the reset is seen
+  // The payload keeps no reset, because the flip sequencer samples it only on
+  // an accepted hand-off and masks it while its own reset is asserted
   logic payload_clk;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (load | !reset_n),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (payload_clk)
   );
 
   always_ff @(posedge payload_clk) begin
-    if (!reset_n) begin
-      ho_hard       <= '0;
-      ho_residual   <= '0;
-      ho_tag        <= '0;
-      ho_iterations <= '0;
-      ho_conflict   <= 1'b0;
-      ho_error      <= 1'b0;
-    end else begin
-      ho_hard       <= bp_hard;
-      ho_residual   <= bp_residual;
-      ho_tag        <= bp_tag;
-      ho_iterations <= bp_iterations;
-      ho_conflict   <= bp_conflict;
-      ho_error      <= bp_error;
-    end
+    ho_hard       <= bp_hard;
+    ho_residual   <= bp_residual;
+    ho_tag        <= bp_tag;
+    ho_iterations <= bp_iterations;
+    ho_conflict   <= bp_conflict;
+    ho_error      <= bp_error;
   end
 
   assign ho_valid = full;
