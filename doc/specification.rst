@@ -438,8 +438,9 @@ clear whatever the payload holds. The payload clock gate therefore opens on a lo
 it also opened during reset so that the reset was seen. Only ``full`` keeps its reset, because it
 drives ``ho_valid``.
 
-The 2,248 pipeline data flip-flops of the posterior store are reset, although only their 112 hit
-bits need it. This finding was not checked bit by bit.
+The posterior store reset all 2,360 of its pipeline flip-flops, although only the 112 hit bits
+need it. The reset has been removed from the other 2,248, and section 7.3 gives the reason for each
+register group.
 
 The memory wrappers (``sram_*``), ``clock_gate`` and ``sync_cell`` hold the macros, the ICG cells
 and the synchronizers. The lane count L sets the number of lanes, banks and message memories. It is
@@ -615,6 +616,82 @@ it and cleared when that step's write lands. A step that reads a pending entry s
 lanes, until the bit clears. A schedule with the spacing of rule 3 never stalls, and one with
 sharing checks only D steps apart stalls but decodes the same result.
 
+The pipeline of the store has a read, a minimum, a normalize and a write stage. Its registers load
+in every cycle and have no enable. A hit bit marks a stage that holds a slot of a step, and only the
+hit bits are reset. They form the bank's pending terms, its write enable and its ``changed`` flag,
+which must be 0 from the first cycle after a reset. Every other bit is data. It moves on to the next
+stage, or it is read only where its own stage's hit bit, the step's valid bit in ``bp_control`` or
+the write commit qualifies it. A value left over from before a reset therefore never reaches a
+control decision, a pending bit, a write enable, a port or a macro. After a core reset the BP stage
+also scrubs the message memories for 48 cycles before it takes a round, so every stage has been
+loaded again long before the first step enters. The register groups at L = 4 (28 banks, 28 slots)
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 10 46
+
+   * - Registers
+     - Bits
+     - Reset
+     - Reason
+   * - ``read_hit``, ``min_hit``, ``norm_hit``, ``write_hit``
+     - 112
+     - kept
+     - form ``pending``, ``write_enable`` (with ``write``) and ``changed`` of the bank
+   * - ``read_entry``, ``min_entry``, ``norm_entry``
+     - 336
+     - removed
+     - compared with the issue entry for ``pending`` only under the stage's hit bit and
+       ``writer_valid``
+   * - ``write_entry``
+     - 112
+     - removed
+     - decoded into the word clock enables only under ``write_enable``
+   * - ``read_select`` (used entries only)
+     - 400
+     - removed
+     - selects the old posterior into Q = P - R
+   * - ``read_message``
+     - 168
+     - removed
+     - message operand of Q = P - R
+   * - ``min_magnitude``, ``min_sign``, ``min_old_sign``
+     - 224
+     - removed
+     - Q to the check lanes and the normalize stage, whose results are used only under the step's
+       valid bits
+   * - ``norm_magnitude``, ``norm_sign``, ``norm_old_sign``
+     - 224
+     - removed
+     - data to the write stage
+   * - ``write_magnitude``, ``write_sign``, ``write_old_sign``, ``write_is_min``,
+       ``write_check_sign``
+     - 280
+     - removed
+     - new posterior and message, written only under ``write_enable`` and the write commit, and
+       ``changed`` under ``write_hit``
+   * - ``read_slot_bank``
+     - 140
+     - removed
+     - feeds ``min_slot_bank`` only
+   * - ``min_slot_bank``
+     - 140
+     - removed
+     - crossbar select of the bank outputs into the lane slots
+   * - ``norm_lane``
+     - 112
+     - removed
+     - selects the lane's minimum and check sign for each bank
+   * - ``write_lane``
+     - 112
+     - removed
+     - selects the lane's new message magnitude for each bank
+   * - total
+     - 2,360
+     - 112 kept
+     -
+
 
 8 Candidate evaluation path
 ===========================
@@ -706,8 +783,9 @@ reset at once and release it on the second rising clock edge after the input ris
 only flip-flops with an asynchronous reset and are not on a scan chain. In test mode the
 synchronizer is bypassed and the reset comes from the pin. Every other flip-flop resets
 synchronously from its domain's synchronized reset, because the ASAP7 scan flip-flops have no reset
-pin. The FIFO storage words, the posterior words and the hand-off payload are not reset. Both
-clocks must run while either reset is asserted.
+pin. The FIFO storage words, the posterior words, the data bits of the posterior store's pipeline
+(section 7.3) and the hand-off payload are not reset. Both clocks must run while either reset is
+asserted.
 
 Each domain's synchronized reset reaches the other domain through a ``sync_cell``, as
 ``core_active`` in the link domain and ``link_active`` in the core domain. While ``link_active`` is

@@ -109,20 +109,22 @@ module posterior_bank
   logic                  norm_hit;
   logic [ENTRY_BITS-1:0] norm_entry;
 
-  // The read select is kept one-hot, so the word multiplexer needs no decoder
+  // Only the hit bits are reset. Every other stage bit is used under its hit
+  // bit or the step's valid bit, and is loaded again in every cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_hit     <= 1'b0;
-      read_entry   <= '0;
-      read_select  <= '0;
-      read_message <= '0;
+      read_hit <= 1'b0;
     end else begin
-      read_hit     <= issue_hit;
-      read_entry   <= issue_entry;
-      read_message <= issue_message_valid ? issue_message : '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        read_select[e] <= USED[e] && issue_entry == ENTRY_BITS'(e);
-      end
+      read_hit <= issue_hit;
+    end
+  end
+
+  // The read select is kept one-hot, so the word multiplexer needs no decoder
+  always_ff @(posedge clk) begin
+    read_entry   <= issue_entry;
+    read_message <= issue_message_valid ? issue_message : '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_select[e] <= USED[e] && issue_entry == ENTRY_BITS'(e);
     end
   end
 
@@ -181,18 +183,17 @@ module posterior_bank
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      min_magnitude <= '0;
-      min_sign      <= 1'b0;
-      min_old_sign  <= 1'b0;
-      min_hit       <= 1'b0;
-      min_entry     <= '0;
+      min_hit <= 1'b0;
     end else begin
-      min_magnitude <= extrinsic_magnitude;
-      min_sign      <= extrinsic_sign;
-      min_old_sign  <= old_sign;
-      min_hit       <= read_hit;
-      min_entry     <= read_entry;
+      min_hit <= read_hit;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    min_magnitude <= extrinsic_magnitude;
+    min_sign      <= extrinsic_sign;
+    min_old_sign  <= old_sign;
+    min_entry     <= read_entry;
   end
 
   assign magnitude = min_magnitude;
@@ -208,18 +209,17 @@ module posterior_bank
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      norm_magnitude <= '0;
-      norm_sign      <= 1'b0;
-      norm_old_sign  <= 1'b0;
-      norm_hit       <= 1'b0;
-      norm_entry     <= '0;
+      norm_hit <= 1'b0;
     end else begin
-      norm_magnitude <= min_magnitude;
-      norm_sign      <= min_sign;
-      norm_old_sign  <= min_old_sign;
-      norm_hit       <= min_hit;
-      norm_entry     <= min_entry;
+      norm_hit <= min_hit;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    norm_magnitude <= min_magnitude;
+    norm_sign      <= min_sign;
+    norm_old_sign  <= min_old_sign;
+    norm_entry     <= min_entry;
   end
 
   // ==========================================================================
@@ -235,22 +235,19 @@ module posterior_bank
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_magnitude  <= '0;
-      write_sign       <= 1'b0;
-      write_old_sign   <= 1'b0;
-      write_is_min     <= 1'b0;
-      write_check_sign <= 1'b0;
-      write_hit        <= 1'b0;
-      write_entry      <= '0;
+      write_hit <= 1'b0;
     end else begin
-      write_magnitude  <= norm_magnitude;
-      write_sign       <= norm_sign;
-      write_old_sign   <= norm_old_sign;
-      write_is_min     <= norm_magnitude == lane_min1;
-      write_check_sign <= lane_check_sign;
-      write_hit        <= norm_hit;
-      write_entry      <= norm_entry;
+      write_hit <= norm_hit;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_magnitude  <= norm_magnitude;
+    write_sign       <= norm_sign;
+    write_old_sign   <= norm_old_sign;
+    write_is_min     <= norm_magnitude == lane_min1;
+    write_check_sign <= lane_check_sign;
+    write_entry      <= norm_entry;
   end
 
   assign is_min  = write_is_min;

@@ -97,16 +97,9 @@ module posterior_store
   logic [BANK_BITS-1:0] min_slot_bank  [SLOTS];
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        read_slot_bank[s] <= '0;
-        min_slot_bank[s]  <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        read_slot_bank[s] <= slot_bank[s];
-        min_slot_bank[s]  <= read_slot_bank[s];
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      read_slot_bank[s] <= slot_bank[s];
+      min_slot_bank[s]  <= read_slot_bank[s];
     end
   end
 
@@ -204,16 +197,9 @@ module posterior_store
   logic [LANES-1:0] write_lane [BANKS];
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int b = 0; b < BANKS; b++) begin
-        norm_lane[b]  <= '0;
-        write_lane[b] <= '0;
-      end
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        norm_lane[b]  <= min_lane[b];
-        write_lane[b] <= norm_lane[b];
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      norm_lane[b]  <= min_lane[b];
+      write_lane[b] <= norm_lane[b];
     end
   end
 
