@@ -152,10 +152,32 @@ module bp_stage
     );
   end
 
+  // The macro output changes only after an access, so the word is clocked
+  // only while the output of an access has not yet been taken
+  logic schedule_fresh;
+  logic schedule_clk;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      schedule_word <= '0;
+      schedule_fresh <= 1'b0;
+    end else if (schedule_enable != '0) begin
+      schedule_fresh <= 1'b1;
     end else if (!stall) begin
+      schedule_fresh <= 1'b0;
+    end
+  end
+
+  clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      ((schedule_fresh && !stall) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
+    if (!reset_n) begin
+      schedule_word <= '0;
+    end else begin
       schedule_word <= schedule_rdata;
     end
   end
@@ -267,6 +289,7 @@ module bp_stage
   ) u_syndrome (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .load        (syndrome_load),
     .load_value  (round_error ? '0 : round_syndrome),
     .read_check  (lane_read_check),

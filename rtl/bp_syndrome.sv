@@ -10,6 +10,7 @@ module bp_syndrome
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        scan_en,
 
   input  logic                        load,
   input  logic [CHECKS-1:0]           load_value,
@@ -36,13 +37,24 @@ module bp_syndrome
     end
   end
 
+  // Clocked only on a load, a residual write or a reset, so the write
+  // branch below needs no condition of its own
+  logic bits_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load || write || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (bits_clk)
+  );
+
   // Residual bits of the final pass replace the syndrome bits check by check
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bits_clk) begin
     if (!reset_n) begin
       bits <= '0;
     end else if (load) begin
       bits <= load_value;
-    end else if (write) begin
+    end else begin
       for (int l = 0; l < LANES; l++) begin
         for (int c = 0; c < CHECKS; c++) begin
           if (write_check[l*INDEX_BITS +: INDEX_BITS] == INDEX_BITS'(c)) begin

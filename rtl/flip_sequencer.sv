@@ -381,8 +381,28 @@ module flip_sequencer
   assign issue_bit      = index_bit(issue_generator, direct_issue | pending_issue);
   assign new_generators = decoded & ~scheduled;
 
-  // Scheduled marks every generator taken into this burst, issued or pending
+  // Both bitmaps clear in the cycle after the burst, so their gate stays open
+  // for that cycle too
+  logic burst_clear;
+  logic burst_clk;
+
   always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      burst_clear <= 1'b0;
+    end else begin
+      burst_clear <= list_active;
+    end
+  end
+
+  clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (list_active || burst_clear || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  // Scheduled marks every generator taken into this burst, issued or pending
+  always_ff @(posedge burst_clk) begin
     if (!reset_n) begin
       pending   <= '0;
       scheduled <= '0;

@@ -104,12 +104,29 @@ module score_argmax
   assign lower_any   = |(upper_alive & lower_bits);
   assign lower_alive = lower_any ? (upper_alive & lower_bits) : upper_alive;
 
+  // Alive bits load only in the search cycle and the two steps after it.
+  // Between searches nothing reads them, and a search starts from all ones.
+  logic alive_clk;
+
+  clock_gate u_alive_gate (
+    .clk         (clk),
+    .enable      (search || step == 2'd1 || step == 2'd2 || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (alive_clk)
+  );
+
+  always_ff @(posedge alive_clk) begin
+    if (!reset_n) begin
+      alive <= '0;
+    end else begin
+      alive <= lower_alive;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      alive    <= '0;
       positive <= 1'b0;
     end else begin
-      alive    <= lower_alive;
       positive <= (search ? 1'b0 : positive) | upper_any | lower_any;
     end
   end

@@ -15,9 +15,11 @@ set physical_names   {^(TAPCELL|FILLER|DECAP)}
 set slvt_suffix      {_SL$}
 set register_masters {^(SDF|DFF|ASYNC_DFF)}
 
-# The clock_gate instances hold 63.4% of the registers of run 11. The smallest
-# gated group, the hand-off register, is 4.9%, so losing any group fails.
-set gated_limit      60.0
+# The clock_gate instances hold 71.65% of the registers (8,926 of 12,457). The
+# smallest gated groups, the parser header and the egress framer output, hold
+# 64 registers or 0.51% each. Without one of them the share is 71.14%, so the
+# limit sits just above that and losing any group fails.
+set gated_limit      71.2
 
 foreach name {QDEC_LAYOUT_ODB QDEC_LAYOUT_REPORT} {
   if {![info exists env($name)] || $env($name) eq ""} {
@@ -494,10 +496,10 @@ check clock_gating {
 
   set share [expr {100.0 * $registers(total,gated) / $registers(total,count)}]
   if {$share < $gated_limit} {
-    lappend faults [format "%d of %d registers gated (%.1f%%), below %.0f%%" \
+    lappend faults [format "%d of %d registers gated (%.1f%%), below %.1f%%" \
       $registers(total,gated) $registers(total,count) $share $gated_limit]
   }
-  verdict clock_gating $faults [format "%d of %d registers gated (%.1f%%, at least %.0f%%)" \
+  verdict clock_gating $faults [format "%d of %d registers gated (%.1f%%, at least %.1f%%)" \
     $registers(total,gated) $registers(total,count) $share $gated_limit]
 }
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-# gating_fault.sh          layout report without the hand-off clock gate
+# gating_fault.sh          layout report without the egress output clock gate
 # ============================================================================
 
 if [ $# -ne 3 ]; then
@@ -20,8 +20,9 @@ output=$(cd "$output" && pwd)
 # Bypassed copy
 # ----------------------------------------------------------------------------
 
-# The hand-off register is the smallest gated group, so the share just drops below its limit
-QDEC_BYPASS='u_handoff.*' QDEC_SOURCE_ODB=$source_odb QDEC_FAULT_ODB=$output/ungated.odb \
+# The egress framer output is one of the two smallest gated groups, so the
+# share just drops below its limit
+QDEC_BYPASS='u_link.u_egress_framer.u_out_gate*' QDEC_SOURCE_ODB=$source_odb QDEC_FAULT_ODB=$output/ungated.odb \
   openroad -no_init -exit "$root/tests/cases/layout_report/bypass_gates.tcl" || exit 1
 
 # ----------------------------------------------------------------------------
@@ -33,7 +34,7 @@ if make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$root/flow/config.mk
      RUN_SCRIPT="$root/scripts/layout_report.tcl" RUN_LOG_NAME_STEM=layout_report_gating_fault \
      QDEC_LAYOUT_ODB="$output/ungated.odb" QDEC_LAYOUT_REPORT="$output/ungated_report.txt" \
      run > "$output/check.log" 2>&1; then
-  echo "gating_fault: the layout report passed a database without the hand-off clock gate" >&2
+  echo "gating_fault: the layout report passed a database without the egress output clock gate" >&2
   exit 1
 fi
 grep '^FAIL  clock_gating' "$output/check.log" || {
