@@ -119,12 +119,12 @@ CHECK_TARGETS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
 check-targets: place
 	$(CHECK_TARGETS) RUN_LOG_NAME_STEM=check_targets QDEC_PLACED_ODB=$(CURDIR)/$(PLACED)
 
-# A copy of the placed database with one macro in R90 must fail on its orientation
-# Copies of the placed database with one macro in R90, a wider die and a
-# barred buffer must each fail on their own check
+# Copies of the placed database with one macro in R90, a wider die, a barred
+# buffer and a link flop in a core chain must each fail on their own check
 check-targets-fault: place
 	mkdir -p $(FAULT_DIR)
-	for fault in rotate_macro:macro_orientation move_outline:frozen_outline barred_master:barred_masters; do \
+	for fault in rotate_macro:macro_orientation move_outline:frozen_outline barred_master:barred_masters \
+	             cross_domain_flop:scan_domains; do \
 	  script=$${fault%%:*}; expected=$${fault#*:}; \
 	  QDEC_SOURCE_ODB=$(PLACED) QDEC_FAULT_ODB=$(FAULT_DIR)/$$script.odb \
 	    openroad -no_init -exit tests/cases/check_targets/$$script.tcl || exit 1; \
@@ -134,10 +134,12 @@ check-targets-fault: place
 	  grep "^FAIL  $$expected " $(FAULT_DIR)/$$script.log || exit 1; \
 	done
 
-# The routed block keeps the frozen outline, and the ECO adds no barred master
+# The routed block keeps the frozen outline, the ECO adds no barred master, and
+# the chains as ordered after the clock tree run from port to port in one domain
 check-targets-final: final
 	$(CHECK_TARGETS) RUN_LOG_NAME_STEM=check_targets_final QDEC_PLACED_ODB=$(CURDIR)/$(FINAL).odb \
-	  QDEC_TARGET_CHECKS='frozen_outline barred_masters'
+	  QDEC_CTS_CHAIN_MAP=$(CURDIR)/$(REPORTS)/scan_chains_cts.txt \
+	  QDEC_TARGET_CHECKS='frozen_outline barred_masters scan_chains scan_domains scan_balance scan_ends scan_coverage scan_map'
 
 # ----------------------------------------------------------------------------
 # Layout checks of the project
@@ -157,9 +159,9 @@ layout-report: final
 	  QDEC_LAYOUT_ODB=$(CURDIR)/$(FINAL).odb QDEC_LAYOUT_SPEF=$(CURDIR)/$(FINAL).spef \
 	  QDEC_LAYOUT_REPORT=$(CURDIR)/$(CHECKS)/layout_report.txt run
 
-# Every chain shifted in the routed netlist
+# Every chain shifted in the routed netlist, in its order after the clock tree
 scan-shift: final
-	$(PYTHON) scripts/scan_shift.py --odb $(FINAL).odb --chains $(REPORTS)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --odb $(FINAL).odb --chains $(REPORTS)/scan_chains_cts.txt \
 	  --work $(CHECKS)/scan_shift_final
 
 # Every chain shifted in the placed netlist, and a copy with two scan inputs swapped must fail

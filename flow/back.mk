@@ -18,10 +18,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------------
-# Timing repair after the tree and at global route
+# Timing repair after the tree
 # ----------------------------------------------------------------------------
 
-# Hold is repaired 15 ps past the SDC's uncertainty (times in ps), to cover
-# the step from global-route estimates to extracted parasitics
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+# After the tree, hold is repaired only where the placement estimate shows a
+# violation (times in ps). The margin that covers the step to extracted
+# parasitics is added at global route (route.mk), where the estimate follows
+# the routed layers, so buffers are not spent on the coarser estimate.
+export SETUP_SLACK_MARGIN   = 0
+export QDEC_CTS_HOLD_MARGIN = 0

@@ -145,10 +145,19 @@ if {![info exists ::macro_clock_pins]} {
   source $::env(QDEC_SDC)
 
   # --------------------------------------------------------------------------
+  # Scan chain order
+  # --------------------------------------------------------------------------
+
+  # Chains are ordered again within short windows against the clock arrivals,
+  # before hold repair buffers the shift paths
+  source $::env(QDEC_FLOW)/scan_reorder.tcl
+
+  # --------------------------------------------------------------------------
   # Setup and hold repair, legalization
   # --------------------------------------------------------------------------
 
   set cells_before [llength [$block getInsts]]
+  set ::env(HOLD_SLACK_MARGIN) $::env(QDEC_CTS_HOLD_MARGIN)
   repair_timing_helper
   detailed_placement
   check_placement -verbose

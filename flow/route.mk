@@ -7,6 +7,10 @@
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(QDEC_FLOW)/grt_layers.tcl
+
+# Hold is repaired 15 ps past the SDC's uncertainty (times in ps), to cover
+# the step from global-route estimates to extracted parasitics
+export HOLD_SLACK_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(QDEC_FLOW)/route.tcl
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 set usage "usage: QDEC_PLACED_ODB=3_place.odb QDEC_FLOORPLAN_ODB=2_floorplan.odb\
  MAX_ROUTING_LAYER=M7 MACRO_ROWS_HALO_X=1.08 MACRO_ROWS_HALO_Y=1.08 TECH_LEF=tech.lef\
+ QDEC_CHAIN_MAP=scan_chains.txt \[QDEC_CTS_CHAIN_MAP=scan_chains_cts.txt\]\
  openroad -no_init -exit check_targets.tcl"
 
 # Targets
@@ -28,7 +29,8 @@ set pin_rules {
   {^(test_mode|scan_en|scan_(in|out)\[\d+\])$} west  any
 }
 
-foreach name {QDEC_PLACED_ODB QDEC_FLOORPLAN_ODB MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TECH_LEF} {
+foreach name {QDEC_PLACED_ODB QDEC_FLOORPLAN_ODB MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TECH_LEF
+              QDEC_CHAIN_MAP} {
   if {![info exists env($name)] || $env($name) eq ""} {
     puts $usage
     break
@@ -458,11 +460,13 @@ proc clock_root {inst} {
   return "none"
 }
 
-# Scan inputs and scan_out ports that a net reaches directly or through buffers
+# Scan inputs and scan_out ports that a net reaches directly or through buffers.
+# Hold repair after the tree already puts up to five buffers in series on a shift
+# path, and the repair at global route can add more, so the search goes deep.
 proc next_links {net} {
   set found {}
   set nets [list $net]
-  for {set level 0} {$level < 6 && [llength $nets] && ![llength $found]} {incr level} {
+  for {set level 0} {$level < 64 && [llength $nets] && ![llength $found]} {incr level} {
     set onward {}
     foreach one $nets {
       foreach bterm [$one getBTerms] {
@@ -628,6 +632,46 @@ check scan_coverage {
     lappend faults "no scan flop in the design"
   }
   verdict scan_coverage $faults "all $total scan flops on traced chains"
+}
+
+# The chain map that goes with the database is the placement's, or after the
+# clock tree the reordered one named by QDEC_CTS_CHAIN_MAP
+check scan_map {
+  set variable QDEC_CHAIN_MAP
+  if {[info exists env(QDEC_CTS_CHAIN_MAP)] && $env(QDEC_CTS_CHAIN_MAP) ne ""} {
+    set variable QDEC_CTS_CHAIN_MAP
+  }
+  set path [input_file $variable]
+  set listed [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\d+)\s+(\S+)} $line -> chain name]} {
+      dict lappend listed $chain $name
+    }
+  }
+  close $file
+  set faults {}
+  foreach {chain flops} [traced_chains] {
+    set names [lmap inst $flops {$inst getName}]
+    set expected {}
+    if {[dict exists $listed $chain]} {
+      set expected [dict get $listed $chain]
+    }
+    set size [expr {max([llength $names], [llength $expected])}]
+    for {set position 0} {$position < $size} {incr position} {
+      if {[lindex $names $position] ne [lindex $expected $position]} {
+        lappend faults "chain $chain: flop $position is [lindex [concat $names none] $position],\
+          the map has [lindex [concat $expected none] $position]"
+        break
+      }
+    }
+  }
+  foreach chain [dict keys $listed] {
+    if {![dict exists $chains $chain]} {
+      lappend faults "chain $chain of the map not traced"
+    }
+  }
+  verdict scan_map $faults "traced chains as listed in [file tail $path] ($variable)"
 }
 
 # ----------------------------------------------------------------------------
