@@ -18,7 +18,7 @@ CHECKS    := $(BUILD)/checks
 
 .PHONY: all test cases model-check schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
-        scan-shift scan-shift-placed \
+        scan-shift scan-shift-placed hold-step hold-classes \
         size early check-targets check-targets-fault check-targets-final picture signoff clean
 
 all: place
@@ -181,6 +181,22 @@ layer-check-cases:
 layout-report-fault: place
 	tests/cases/layout_report/slvt_fault.sh $(PLACED) $(BUILD)/flow $(CHECKS)/slvt_fault
 	tests/cases/layout_report/gating_fault.sh $(PLACED) $(BUILD)/flow $(CHECKS)/gating_fault
+
+# Hold buffers by path class, of the routed block or of HOLD_ODB
+HOLD_ODB ?= $(FINAL).odb
+hold-classes:
+	$(LAYOUT_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes \
+	  QDEC_HOLD_ODB=$(abspath $(HOLD_ODB)) QDEC_HOLD_REPORT=$(abspath $(CHECKS))/hold_classes.txt run
+
+# Hold slack and net RC of the routed database before the ECO, timed with
+# global-route estimates and with extracted parasitics
+STEP_ODB ?= $(RESULTS)/5_3_fillcell.odb
+STEP_SDC ?= $(RESULTS)/5_route.sdc
+STEP_OUT ?= $(CHECKS)/hold_step
+hold-step:
+	$(LAYOUT_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/hold_step.tcl RUN_LOG_NAME_STEM=hold_step \
+	  QDEC_STEP_ODB=$(abspath $(STEP_ODB)) QDEC_STEP_SDC=$(abspath $(STEP_SDC)) QDEC_STEP_OUT=$(abspath $(STEP_OUT)) run
+	$(PYTHON) scripts/hold_step.py $(STEP_OUT) --report $(STEP_OUT)/hold_step.txt
 
 # ----------------------------------------------------------------------------
 # Integration figures

@@ -53,7 +53,7 @@ SYNTH_FILES  = $(STAMPS)/platform.hash $(FLOW_DIR)/config.mk $(RTL_FILES) $(SDC)
 FLOOR_FILES  = $(STAMPS)/synth.hash $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl io_pins.tcl macro_place.tcl pdn.tcl)
 PLACE_FILES  = $(STAMPS)/floorplan.hash $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_connect.tcl report_place.tcl)
 CTS_FILES    = $(STAMPS)/place.hash $(addprefix $(FLOW_DIR)/,back.mk cts.tcl scan_reorder.tcl)
-GRT_FILES    = $(STAMPS)/cts.hash $(addprefix $(FLOW_DIR)/,route.mk grt_layers.tcl route.tcl)
+GRT_FILES    = $(STAMPS)/cts.hash $(addprefix $(FLOW_DIR)/,route.mk grt_layers.tcl layer_rc.tcl route.tcl)
 ROUTE_FILES  = $(STAMPS)/grt.hash
 ECO_FILES    = $(STAMPS)/route.hash $(FLOW_DIR)/eco.tcl
 FINAL_FILES  = $(STAMPS)/eco.hash $(FLOW_DIR)/final.tcl

@@ -130,7 +130,7 @@ foreach bterm [$block getBTerms] {
 # twice, differed by 6.2 ps in setup at SS and 0.6 ps in hold at FF. Setup is
 # repaired by sizing alone, so that no net is split.
 set setup_margin 10
-set hold_margin  8
+set hold_margin  2
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
