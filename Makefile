@@ -16,7 +16,7 @@ FINAL     := $(RESULTS)/6_final
 FAULT_DIR := $(BUILD)/flow/check_targets
 CHECKS    := $(BUILD)/checks
 
-.PHONY: all test cases model-check schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
+.PHONY: all test test-parts cases model-check schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
         scan-shift scan-shift-placed hold-step hold-classes \
         size early check-targets check-targets-fault check-targets-final picture signoff clean
@@ -95,8 +95,9 @@ xprop:
 # Flow stages
 # ----------------------------------------------------------------------------
 
+# The flow's stages run one at a time, whatever -j the caller gives
 synth floorplan place cts grt route final picture:
-	$(FLOW) $@
+	$(FLOW) -j1 $@
 
 # Cells by unit and kind in the synthesized netlist, as in the specification's Section 5
 cell-account: synth
@@ -110,7 +111,7 @@ early: place
 
 # The flow's own environment supplies MAX_ROUTING_LAYER, the row halos and TECH_LEF
 include flow/cells.mk
-CHECK_TARGETS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+CHECK_TARGETS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                   DONT_USE_CELLS='$(DONT_USE)' \
                   WORK_HOME=$(CURDIR)/$(BUILD)/flow QDEC_BUILD=$(CURDIR)/$(BUILD)/flow \
                   RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl \
@@ -145,7 +146,7 @@ check-targets-final: final
 # Layout checks of the project
 # ----------------------------------------------------------------------------
 
-LAYOUT_REPORT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+LAYOUT_REPORT = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                   WORK_HOME=$(CURDIR)/$(BUILD)/flow QDEC_BUILD=$(CURDIR)/$(BUILD)/flow NUM_CORES=4 \
                   RUN_SCRIPT=$(CURDIR)/scripts/layout_report.tcl
 
@@ -219,8 +220,14 @@ integration-figures:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-check lane-count lane-count-fault bench xprop mutants coverage place size early check-targets check-targets-fault \
-      scan-shift-placed layer-check-cases layout-report-fault
+# The bench, mutant and coverage groups run beside the flow to placement,
+# which keeps its own 8 threads
+TEST_JOBS ?= 6
+test:
+	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target test-parts
+
+test-parts: model-check lane-count lane-count-fault bench xprop mutants coverage place size early check-targets \
+            check-targets-fault scan-shift-placed layer-check-cases layout-report-fault
 
 # ----------------------------------------------------------------------------
 # Full sign-off
