@@ -177,9 +177,8 @@ table with its severity, the fix or the reason for none, and the test or run tha
      - Hold repair adds 11,102 buffers, 13% of the cells. 86% sit on scan shift paths between
        neighbouring flip-flops, and 5,273 of them only reach the 15 ps repair margin.
      - low
-     - None in this release. The margin covers the step from global-route estimates to extracted
-       parasitics, and moving it to the ECO stage needs a full run. Listed as an area-and-power
-       finding.
+     - None in release 1.0, where it was listed as an area-and-power finding. Release 1.1 orders
+       the chains again after the tree (R28) and sets the margin from the measured step (R27).
      - record 13 of the run table
    * - R21
      - Mutant 14 (the triple comparison tree) was caught only because one round of one case set
@@ -200,11 +199,73 @@ table with its severity, the fix or the reason for none, and the test or run tha
      - Mutants 5, 92 and 104 change registers only while no port can see them.
      - low
      - None. No document gives those reset values, and the testbench stays at the ports. The
-       argument for each is in the specification, Section 14.4.
-     - mutant run, three survivors listed
+       argument for each is in the specification, Section 14.4. In release 1.1 the reset that
+       mutant 92 removed is gone by design and mutant 104's change is set aside by the mutant
+       check's own rule, so survivor 5 remains.
+     - mutant run, survivors listed
    * - R24
      - The stage stamps hashed file paths with the content, so a build folder at another path
        rebuilt from synthesis.
      - low
      - Inputs are named relative to the build folder, the checkout or the kit.
      - a copied build folder at another path rebuilt nothing
+   * - R25
+     - The record check holds the main figures within 2% of ``runs/signoff.csv``, which held run
+       11's figures. Power (about -2.9% at the release target), synthesized cells (about -4%) and
+       cell area move further in the recovery release, so its release run would fail the check.
+     - high
+     - A candidate build of the release commit is recorded with ``signoff run --record``, and the
+       file is committed before the clean release run.
+     - record check of the release run
+   * - R26
+     - The gated-share limit of 60% was meant to fail when any gated group is lost. The hand-off
+       register was named as the smallest group, but the packet parser's header and the egress
+       framer's output hold 64 registers each, and losing either left 63% in release 1.0. Gating
+       four more groups raises the share to 71.65%, so the old fault case (hand-off gate bypassed)
+       would pass as well.
+     - high
+     - The limit follows the share less the smallest group, 71.2% for 71.65% and 64 of 12,457
+       registers. The fault case bypasses the egress framer's output gate, and the specification's
+       Section 13 gives the derivation.
+     - ``make layout-report-fault`` in CI, failing at 71.1%
+   * - R27
+     - The hold margin at global route covers the step from the global-route estimate to
+       extraction. Set from the worst case of one run, 15 ps, it added 5,273 buffers on paths that
+       met hold, and a smaller margin alone would only move repairs into the ECO stage, where they
+       are legalized among fixed cells and timed before the reroute.
+     - high
+     - ``make hold-step`` measures the step at every endpoint and splits it into clock and data
+       parts. The platform's layer RC put 10.6% too much wire capacitance on the signal nets; the
+       layer RC fitted to the block's extraction is used at global route. The margin is the 99th
+       percentile of the step that remains plus the ECO stage's own margin, and hold after the
+       tree is repaired only to 0 ps.
+     - record 17 (step before and after the fit); hold at FF and SS of the release run
+   * - R28
+     - Ordering whole chains by clock arrival would give up the location order (about 750 mm
+       more wire against 670 mm in all), move chain ends away from the scan pins and break the scan
+       shift check, which reads the placement's chain map.
+     - high
+     - The chains are ordered again after the tree only within windows of 16 flip-flops, with
+       their ends and synchronizer pairs in place. The new map is written beside the placement's,
+       the scan shift check of the routed block reads it, and the routed target check checks
+       every chain.
+     - ``make scan-shift`` and ``make check-targets-final``, the latter shown failing on a link
+       flip-flop moved into a core chain (``make check-targets-fault``)
+   * - R29
+     - The integration tables read the sign-off report, so ``make handoff``, which runs no
+       sign-off, cannot write them on a clean build, and the committed tables came from an older
+       run than the release.
+     - medium
+     - ``make signoff`` writes the tables after its sign-off run into ``build/handoff/`` and fails
+       when they differ from the committed ``doc/integration_figures.rst``.
+     - view check of the release run
+   * - R30
+     - The macro views charge every clock edge whatever the enable (about 32 of the 44.2 mW in
+       the macros), so gating the macro enables would show no saving in the estimate.
+       ``write_timing_model`` fixes every clock-to-output arc to the latest path, so the hand-off
+       model could not give the chip's receivers their earliest arrival.
+     - medium
+     - The macro enables stay as they are. An early model for each corner is written by the
+       project's own step from the block's earliest arrivals, beside the late model.
+     - sign-off power of the release run; the model comparison and its fault case
+       (``make handoff-check-fault``)
