@@ -206,15 +206,20 @@ hold-step:
 FIGURES_ODB     ?= $(FINAL).odb
 FIGURES_SPEF    ?= $(FINAL).spef
 FIGURES_SIGNOFF ?= $(BUILD)/signoff/qdec/report.json
+FIGURES_DOC     ?= doc/integration_figures.rst
 
-# Pin, clock and supply tables of a routed database for the integration notes,
-# for example make integration-figures FIGURES_RUN="run 11"
+# Pin, clock and supply tables of a routed database and its sign-off report,
+# written to $(1) and naming run $(2), with scratch files in $(3)
+integration_figures = QDEC_FIGURES_ODB=$(FIGURES_ODB) QDEC_FIGURES_SPEF=$(FIGURES_SPEF) \
+                      QDEC_FIGURES_SIGNOFF=$(FIGURES_SIGNOFF) QDEC_FIGURES_PLATFORM=$(BUILD)/flow/platform/asap7 \
+                      QDEC_FIGURES_RUN="$(2)" QDEC_FIGURES_WORK=$(3) QDEC_FIGURES_OUT=$(1) \
+                      openroad -exit -no_init -threads 2 scripts/integration_figures.tcl
+
+# The committed tables of the integration notes, refreshed from a release build,
+# for example make integration-figures FIGURES_RUN="run 16". make signoff writes
+# the same tables beside the hand-off views and fails when they differ.
 integration-figures:
-	QDEC_FIGURES_ODB=$(FIGURES_ODB) QDEC_FIGURES_SPEF=$(FIGURES_SPEF) \
-	QDEC_FIGURES_SIGNOFF=$(FIGURES_SIGNOFF) QDEC_FIGURES_PLATFORM=$(BUILD)/flow/platform/asap7 \
-	QDEC_FIGURES_RUN="$(FIGURES_RUN)" QDEC_FIGURES_WORK=$(CHECKS)/integration_figures \
-	QDEC_FIGURES_OUT=doc/integration_figures.rst \
-	  openroad -exit -no_init -threads 2 scripts/integration_figures.tcl
+	$(call integration_figures,$(FIGURES_DOC),$(FIGURES_RUN),$(CHECKS)/integration_figures)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -234,13 +239,15 @@ test-parts: model-check lane-count lane-count-fault bench xprop mutants coverage
 # ----------------------------------------------------------------------------
 
 # Rebuilds the routed block, then runs the sign-off command, the project's own
-# checks and the hand-off views. Each runs even when an earlier one fails, and
-# the target fails if any did.
+# checks and the hand-off views with the integration tables of the sign-off
+# report. Each runs even when an earlier one fails, and the target fails if any
+# did, or if the tables differ from the committed ones. The views are written
+# before their fault cases copy them, whatever -j the caller gives.
 signoff: final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec || status=1; \
 	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report check-targets-final || status=1; \
-	$(MAKE) --no-print-directory handoff-views handoff-check-fault || status=1; \
+	$(MAKE) --no-print-directory -j1 handoff-views handoff-check-fault HANDOFF_FIGURES=$(FIGURES_DOC) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -8,11 +8,14 @@ HANDOFF_FAULT        = $(CHECKS)/handoff_fault
 HANDOFF_CORES       ?= 2
 HANDOFF_JOBS        ?= 2
 HANDOFF_SESSIONS     = func_SS func_TT func_FF shift_SS
-HANDOFF_FAULTS       = lef_m8 lib_pg_pin lib_area sdc_unmatched sdc_source
+HANDOFF_TABLES       = $(HANDOFF)/integration_figures.rst
+HANDOFF_FIGURES     ?=
+HANDOFF_FAULTS       = lef_m8 lib_pg_pin lib_area sdc_unmatched sdc_source early_later \
+                       $(if $(HANDOFF_FIGURES),figures_value)
 STA                 ?= sta
 QDEC_HANDOFF_TARGET ?= handoff-views
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault
+.PHONY: handoff handoff-views handoff-figures handoff-check handoff-check-fault
 
 # ----------------------------------------------------------------------------
 # Views
@@ -25,9 +28,10 @@ HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDI
                 QDEC_HANDOFF_DIR=$(abspath $(HANDOFF)) QDEC_HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
                 QDEC_PYTHON=$(PYTHON)
 
-# One session for each corner of the model, and one for the shift constraints.
+# One session for each corner of the models, and one for the shift constraints.
 # The functional SS session also writes the constraints, the supply netlist and
-# the abstract.
+# the abstract. With HANDOFF_FIGURES set, as make signoff sets it, the tables of
+# the sign-off report are written too, and a failed write is left to the check.
 define handoff_views
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -38,7 +42,8 @@ define handoff_views
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) QDEC_HANDOFF_TARGET=$@ \
 	  $(addprefix handoff-session-,$(HANDOFF_SESSIONS))
 	$(PYTHON) flow/model_compare.py $(HANDOFF) $(HANDOFF_WORK) $(CHECKS)/model_compare.rst
-	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check)
+	$(if $(HANDOFF_FIGURES),-$(handoff_figures))
+	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check,$(HANDOFF_FIGURES))
 endef
 
 handoff: final
@@ -53,23 +58,43 @@ handoff-session-%:
 	  QDEC_HANDOFF_MODE=$(word 1,$(subst _, ,$*)) QDEC_HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) run
 
 # ----------------------------------------------------------------------------
+# Integration tables
+# ----------------------------------------------------------------------------
+
+# The tables of the integration notes from the routed database and its sign-off
+# report, named after FIGURES_RUN or else the build folder
+HANDOFF_RUN_NAME = $(or $(FIGURES_RUN),$(abspath $(BUILD)))
+handoff_figures  = rm -f $(HANDOFF_TABLES) && \
+                   $(call integration_figures,$(HANDOFF_TABLES),$(HANDOFF_RUN_NAME),$(CHECKS)/handoff_figures)
+
+handoff-figures:
+	mkdir -p $(HANDOFF)
+	$(handoff_figures)
+
+# ----------------------------------------------------------------------------
 # Checks of the written views
 # ----------------------------------------------------------------------------
 
-handoff_check = $(PYTHON) flow/handoff_check.py $(1) $(2) --platform $(BUILD)/flow/platform/asap7 \
-                  --kit $(FLOW_HOME)/platforms/asap7 --sta $(STA)
+# The models are held against the block's arrivals that their sessions wrote,
+# and the integration tables, when given, against the committed ones
+handoff_check = $(PYTHON) flow/handoff_check.py $(1) $(2) --block $(HANDOFF_WORK) \
+                  --platform $(BUILD)/flow/platform/asap7 --kit $(FLOW_HOME)/platforms/asap7 --sta $(STA) \
+                  $(if $(3),--figures $(3))
 
 handoff-check:
-	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check)
+	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check,$(HANDOFF_FIGURES))
 
 # Each case is a copy of the views with one file spoilt, which must fail the
-# check with the message the case names
+# check with the message the case names. The cases hold the tables against the
+# unspoilt ones, so that a stale committed document fails no case.
+FAULT_TABLES = $(if $(HANDOFF_FIGURES),$(HANDOFF_TABLES))
+
 handoff-check-fault:
 	rm -rf $(HANDOFF_FAULT)
 	status=0; \
 	for case in $(HANDOFF_FAULTS); do \
 	  $(PYTHON) tests/cases/handoff/faults.py $$case $(HANDOFF) $(HANDOFF_FAULT)/$$case || exit 1; \
-	  if $(call handoff_check,$(HANDOFF_FAULT)/$$case/views,$(HANDOFF_FAULT)/$$case/check) \
+	  if $(call handoff_check,$(HANDOFF_FAULT)/$$case/views,$(HANDOFF_FAULT)/$$case/check,$(FAULT_TABLES)) \
 	       > $(HANDOFF_FAULT)/$$case/check.log 2>&1; then \
 	    echo "handoff-check-fault: case $$case passed the check" >&2; status=1; \
 	  elif grep -xF -f $(HANDOFF_FAULT)/$$case/expected $(HANDOFF_FAULT)/$$case/check.log; then \

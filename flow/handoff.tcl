@@ -97,9 +97,30 @@ if {$handoff_mode eq "func"} {
   exec $env(QDEC_PYTHON) $env(QDEC_FLOW)/liberty_view.py $handoff_work/$model.lib $handoff_dir/$model.lib \
     --area $die_area --comment "qdec at $handoff_corner, written by make $handoff_target"
 
-  # Port timing of the block itself, with the loads back
-  read_spef $env(RESULTS_DIR)/6_final.spef
+  # --------------------------------------------------------------------------
+  # Early model
+  # --------------------------------------------------------------------------
+
+  # The late model holds the latest clock-to-output only, and the early model
+  # moves each of its tables to the block's earliest arrival. Both arrivals are
+  # taken at zero port load, as the model was written. The reduced parasitics
+  # still hold no port load from the model, so the SPEF is not read again here.
+  set loads [regexp -all -inline -line {^set_load .*$} $constraints]
+  if {[llength $loads] == 0} {
+    error "$sdc_file sets no port load"
+  }
+  set_load 0 [all_outputs]
   source $env(QDEC_FLOW)/model_compare.tcl
+  write_output_arrivals $handoff_work/${model}_arrivals.txt
+  puts [exec $env(QDEC_PYTHON) $env(QDEC_FLOW)/early_model.py $handoff_dir/$model.lib \
+    $handoff_work/${model}_arrivals.txt $handoff_dir/${model}_early.lib \
+    --comment "qdec at $handoff_corner, earliest clock-to-output, written by make $handoff_target"]
+
+  # Port timing of the block itself, with the loads back
+  foreach load $loads {
+    eval $load
+  }
+  read_spef $env(RESULTS_DIR)/6_final.spef
   write_port_timing $compare_ports $handoff_work/${model}_block.txt
 
   # Derates back for the constraint view

@@ -12,14 +12,19 @@ import threading
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from early_model import TOLERANCE, LibertyError, cell_pins, clocked_arcs, own_load_value, read_arrivals, \
+    read_liberty, table
+
 CORNERS = ("SS", "TT", "FF")
-MODELS = [f"qdec_{corner}.lib" for corner in CORNERS]
+MODELS = [f"qdec_{corner}{kind}.lib" for corner in CORNERS for kind in ("", "_early")]
 VIEWS = ["qdec.gds", "qdec.v", "qdec_pg.v", "qdec.lef", *MODELS, "qdec.spef",
          "qdec_func.sdc", "qdec_shift.sdc", "setup_stack.py"]
 UPPER_LAYERS = ("V7", "M8", "V8", "M9", "V9", "Pad")
 ROUTING_LAYERS = [f"M{level}" for level in range(1, 8)]
 CASE_VALUES = {"func": "0", "shift": "1"}
 SESSION_TIMEOUT = 900
+FIGURES = "integration_figures.rst"
+RUN_LINE = ".. Run: "
 
 failures = []
 printing = threading.Lock()
@@ -172,8 +177,8 @@ def kit_voltage(platform, corner):
 
 def check_model(views, platform, name, bits, die_area):
     text = read(views / name)
-    corner = name[-6:-4]
     library = name[:-4]
+    corner = library.split("_")[1]
     if not re.search(r"^library *\( *" + library + r" *\)", text, re.M):
         fail(f"{name} is not library {library}")
     voltage = kit_voltage(platform, corner)
@@ -216,6 +221,72 @@ def check_model(views, platform, name, bits, die_area):
     for arc in ("setup_rising", "hold_rising", "rising_edge"):
         if f"timing_type : {arc};" not in text:
             fail(f"{name} has no {arc} arc")
+
+
+def arc_key(timing):
+    return timing.attribute("related_pin"), timing.attribute("timing_type")
+
+
+# Each model at its own load against the block's arrivals at zero load, the late
+# one against the latest and the early one against the earliest
+def check_arrivals(name, pins, arrivals, arc):
+    which = "latest" if arc == "max" else "earliest"
+    for (port, kind, rise_fall), (clock, value) in sorted(arrivals.items()):
+        if kind != arc:
+            continue
+        pin = pins.get(port)
+        arcs = [timing for timing in clocked_arcs(pin) if timing.attribute("related_pin") == clock] if pin else []
+        model = own_load_value(pin, arcs[0], rise_fall) if arcs else None
+        if model is None:
+            fail(f"{name} has no clock-to-output arc of {port} {rise_fall} from {clock}")
+        elif abs(model - value) > TOLERANCE:
+            fail(f"{name} {port} {rise_fall} is {model - value:+.1f} ps from the block's {which} arrival")
+            detail(f"model {model:.2f} ps at its own load, block {value:.2f} ps")
+
+
+def check_timing(views, block, corner):
+    late_name, early_name = f"qdec_{corner}.lib", f"qdec_{corner}_early.lib"
+    try:
+        arrivals = read_arrivals(block / f"qdec_{corner}_arrivals.txt")
+    except (LibertyError, OSError) as error:
+        fail(f"the block's arrivals at {corner} can't be read: {error}")
+        return
+    models = {}
+    for name in (late_name, early_name):
+        try:
+            models[name] = cell_pins(read_liberty(views / name)[1], "qdec")
+        except LibertyError as error:
+            fail(f"{name} can't be read: {error}")
+    if len(models) != 2:
+        return
+    late, early = models[late_name], models[early_name]
+    for port, pin in sorted(late.items()):
+        if clocked_arcs(pin) and not any(key[0] == port for key in arrivals):
+            fail(f"the block's arrivals at {corner} hold no output {port}")
+    check_arrivals(late_name, late, arrivals, "max")
+    check_arrivals(early_name, early, arrivals, "min")
+
+    # Setup, hold and clock tree arcs as in the late model, clock-to-output no later
+    if sorted(late) != sorted(early):
+        fail(f"{early_name} has other pins than {late_name}")
+    for port in sorted(set(late) & set(early)):
+        late_arcs = {arc_key(timing): timing for timing in late[port].groups("timing")}
+        early_arcs = {arc_key(timing): timing for timing in early[port].groups("timing")}
+        if sorted(late_arcs) != sorted(early_arcs):
+            fail(f"{early_name} pin {port} has other arcs than {late_name}")
+            continue
+        for key, timing in late_arcs.items():
+            tables = {group.kind for group in timing.children} | {group.kind for group in early_arcs[key].children}
+            for kind in sorted(tables):
+                late_table, early_table = table(timing, kind), table(early_arcs[key], kind)
+                if late_table is None or early_table is None or late_table[0] != early_table[0]:
+                    fail(f"{early_name} pin {port} {key[1]} {kind} is not indexed as in {late_name}")
+                elif not kind.startswith("cell_") or key[1] not in ("rising_edge", "falling_edge"):
+                    if late_table[1] != early_table[1]:
+                        fail(f"{early_name} pin {port} {key[1]} {kind} differs from {late_name}")
+                elif any(early_value > late_value + 0.01
+                         for late_value, early_value in zip(late_table[1], early_table[1])):
+                    fail(f"{early_name} pin {port} {kind} is later than in {late_name}")
 
 
 # ----------------------------------------------------------------------------
@@ -365,6 +436,31 @@ def check_stack(views, kit, platform, work):
 
 
 # ----------------------------------------------------------------------------
+# Integration tables
+# ----------------------------------------------------------------------------
+
+# The tables written from the sign-off report against the committed ones. Only
+# the line that names the run may differ.
+def check_figures(views, document):
+    generated = views / FIGURES
+    for path in (generated, document):
+        if not path.is_file() or path.stat().st_size == 0:
+            fail(f"{path} is missing or empty")
+            return
+    ours, theirs = read(generated).splitlines(), read(document).splitlines()
+    for number in range(max(len(ours), len(theirs))):
+        line = ours[number] if number < len(ours) else None
+        committed = theirs[number] if number < len(theirs) else None
+        if line == committed or (line and committed and line.startswith(RUN_LINE) and committed.startswith(RUN_LINE)):
+            continue
+        fail(f"{FIGURES} differs from the committed tables at line {number + 1}")
+        detail(f"committed: {'(end of file)' if committed is None else committed}")
+        detail(f"generated: {'(end of file)' if line is None else line}")
+        detail(f"the committed tables are refreshed by make integration-figures FIGURES_RUN=... on the release build")
+        return
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -375,6 +471,8 @@ def main():
     parser.add_argument("--platform", type=Path, required=True, help="seven-layer platform of the block")
     parser.add_argument("--kit", type=Path, required=True, help="installed ASAP7 platform")
     parser.add_argument("--sta", default="sta", help="OpenSTA executable")
+    parser.add_argument("--block", type=Path, required=True, help="folder of the block's port arrivals")
+    parser.add_argument("--figures", type=Path, help="committed integration tables to hold the views' own against")
     args = parser.parse_args()
     views = args.views.resolve()
     args.work.mkdir(parents=True, exist_ok=True)
@@ -396,11 +494,15 @@ def main():
         die_area = check_abstract(views, args.platform, bits)
         for name in MODELS:
             check_model(views, args.platform, name, bits, die_area)
+        for corner in CORNERS:
+            check_timing(views, args.block, corner)
         for mode in ("func", "shift"):
             check_constraints(views, mode)
         check_layout(views)
         check_parasitics(views)
         check_stack(views, args.kit, args.platform, work)
+        if args.figures:
+            check_figures(views, args.figures)
         for session in sessions:
             session.result()
 

@@ -83,46 +83,60 @@ def pin_load(sdc, port):
 # Comparison
 # ----------------------------------------------------------------------------
 
+# The late model is held against the block's latest timing and the early model
+# against its earliest. Both carry the same setup and hold arcs.
+HELD = {"setup": ("late", "early"), "hold": ("late", "early"), "max": ("late",), "min": ("early",)}
+
+
 def compare(handoff, work):
     rows = {}
     sdc = (handoff / "qdec_func.sdc").read_text()
     for corner in CORNERS:
-        model = "qdec_" + corner
-        library = (handoff / f"{model}.lib").read_text()
-        block_file = work / f"{model}_block.txt"
+        libraries = {}
+        for kind, name in (("late", f"qdec_{corner}.lib"), ("early", f"qdec_{corner}_early.lib")):
+            if not (handoff / name).exists():
+                fail(f"{handoff / name} is missing")
+            libraries[kind] = (handoff / name).read_text()
+        block_file = work / f"qdec_{corner}_block.txt"
         if not block_file.exists():
             fail(f"{block_file} is missing")
         for line in block_file.read_text().splitlines():
             port, arc, rise_fall, clock, value = line.split()
             if clock == "none":
                 continue
-            pin = pin_group(library, port)
-            capacitance = float(re.search(r"capacitance : ([0-9.]+);", pin).group(1))
-            model_figure = model_value(pin, clock, arc, rise_fall, pin_load(sdc, port) + capacitance)
             entry = rows.setdefault((port, arc), {"clock": clock}).setdefault(corner, {})
             pick = min if arc == "min" else max
             block_figure = float(value)
             entry["block"] = pick(entry.get("block", block_figure), block_figure)
-            if model_figure is not None:
-                entry["model"] = pick(entry.get("model", model_figure), model_figure)
+            for kind, library in libraries.items():
+                pin = pin_group(library, port)
+                capacitance = float(re.search(r"capacitance : ([0-9.]+);", pin).group(1))
+                model_figure = model_value(pin, clock, arc, rise_fall, pin_load(sdc, port) + capacitance)
+                if model_figure is not None:
+                    entry[kind] = pick(entry.get(kind, model_figure), model_figure)
     return rows
 
 
 def table(rows):
     header = ["Port", "Arc", "Clock"]
     for corner in CORNERS:
-        header += [f"{corner} block", f"{corner} model"]
+        header += [f"{corner} block", f"{corner} late", f"{corner} early"]
     lines = [header]
     over = []
     for (port, arc), entry in rows.items():
         line = [port, arc, entry["clock"]]
         for corner in CORNERS:
             figures = entry.get(corner, {})
-            block, model = figures.get("block"), figures.get("model")
-            line += ["-" if block is None else f"{block:.1f}", "-" if model is None else f"{model:.1f}"]
-            if block is not None and (model is None or abs(model - block) > TOLERANCE):
-                difference = "no arc" if model is None else f"{model - block:+.1f}"
-                over.append(f"{corner} {port} {arc}: block {block:.1f}, model {difference}")
+            block = figures.get("block")
+            line.append("-" if block is None else f"{block:.1f}")
+            for kind in ("late", "early"):
+                model = figures.get(kind)
+                line.append("-" if model is None else f"{model:.1f}")
+                if block is None or kind not in HELD[arc]:
+                    continue
+                if model is None or abs(model - block) > TOLERANCE:
+                    difference = "no arc" if model is None else f"{model - block:+.1f}"
+                    over.append(f"{corner} {port} {arc}: block {block:.1f}, {kind} model {difference}")
         lines.append(line)
     widths = [max(len(line[column]) for line in lines) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)

@@ -50,7 +50,7 @@ proc output_arrival {port rise_fall delay} {
 }
 
 # One line a port, arc and transition: port, arc, rise or fall, clock, ps
-proc write_port_timing {ports file} {
+proc write_port_timing {ports file {digits 2}} {
   set channel [open $file w]
   foreach name $ports {
     set port [get_ports $name]
@@ -70,10 +70,21 @@ proc write_port_timing {ports file} {
           puts $channel "$name $arc $rise_fall none -"
         } else {
           lassign $worst value clock
-          puts $channel [format "%s %s %s %s %.2f" $name $arc $rise_fall $clock [sta::time_sta_ui $value]]
+          puts $channel [format "%s %s %s %s %.${digits}f" $name $arc $rise_fall $clock [sta::time_sta_ui $value]]
         }
       }
     }
   }
   close $channel
+}
+
+# Latest and earliest arrival at every output, for the early model and the view check
+proc write_output_arrivals {file} {
+  set names {}
+  foreach port [all_outputs] {
+    if {[get_property $port direction] eq "output"} {
+      lappend names [get_full_name $port]
+    }
+  }
+  write_port_timing [lsort -dictionary $names] $file 4
 }

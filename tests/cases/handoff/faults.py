@@ -40,7 +40,42 @@ def sdc_source(views):
     return "qdec_shift.sdc", spoilt, count, "FAIL  qdec_shift.sdc sources another file"
 
 
-CASES = {case.__name__: case for case in (lef_m8, lib_pg_pin, lib_area, sdc_unmatched, sdc_source)}
+# The early model's rising clock-to-output of one output 20 ps later at every load
+def early_later(views):
+    text = (views / "qdec_SS_early.lib").read_text()
+    pattern = (r'(pin\("egress_data\[0\]"\) \{\n.*?timing_type : rising_edge;\n'
+               r'.*?cell_rise\(\w+\) \{\n.*?values\(")([^"]+)')
+    spoilt, count = re.subn(pattern, lambda m: m.group(1) + ",".join(f"{float(value) + 20:.5f}"
+                                                                   for value in m.group(2).split(",")),
+                            text, count=1, flags=re.S)
+    return ("qdec_SS_early.lib", spoilt, count,
+            "FAIL  qdec_SS_early.lib egress_data[0] rise is +20.0 ps from the block's earliest arrival")
+
+
+# Another run named, which the check passes over, and one clock figure 0.1 ps later
+def figures_value(views):
+    lines = (views / "integration_figures.rst").read_text().splitlines(keepends=True)
+    count = start = 0
+    for start, line in enumerate(lines):
+        if line.startswith(".. Run: "):
+            lines[start] = ".. Run: another run\n"
+            count += 1
+        elif line.startswith(".. begin clock arrival"):
+            break
+    changed = None
+    for number in range(start, len(lines)):
+        match = re.match(r'^(   ".*?", "``\w+``", "\d+", ")([0-9.]+)(".*)$', lines[number], re.S)
+        if match:
+            lines[number] = f"{match.group(1)}{float(match.group(2)) + 0.1:.1f}{match.group(3)}"
+            changed = number + 1
+            break
+    count = count if changed else 0
+    return ("integration_figures.rst", "".join(lines), count,
+            f"FAIL  integration_figures.rst differs from the committed tables at line {changed}")
+
+
+CASES = {case.__name__: case for case in (lef_m8, lib_pg_pin, lib_area, sdc_unmatched, sdc_source, early_later,
+                                          figures_value)}
 
 
 def main():
