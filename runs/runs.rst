@@ -201,3 +201,36 @@ those of the placed or routed design without taps and fillers.
      - 20,084
      - 83,102
      - 016-release
+   * - 17
+     - d717354, clean clone
+     - detailed route (release 1.0 rebuilt, no ECO); hold step measured
+     - +7.2 (global route)
+     - 0
+     - +12.3 (global route)
+     - 0
+     - 0 (router)
+     - 20,083
+     - 83,098
+     - 017-hold-step
+   * - 18
+     - 361864e RTL, d5ff41d flow
+     - global route
+     - -11.9 (global route)
+     - -551.7
+     - +8.0 (global route)
+     - 0
+     - -
+     - 19,701
+     - 79,389
+     - 018-recovery-candidates
+   * - 19
+     - 7a76a99, run 18's clock tree
+     - global route
+     - -2.7 (global route)
+     - -2.7
+     - +3.7 (global route)
+     - 0
+     - -
+     - 19,564
+     - 77,513
+     - 018-recovery-candidates
