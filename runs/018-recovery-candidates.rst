@@ -121,6 +121,10 @@ it recovers these paths is not known.
 Run 19 is 205 hold buffers above the release target of 6,000 before the ECO stage, which adds its
 own. Its cells (77,513) are below the 78,000 target before the ECO's port buffers and repairs.
 
+The macros' enables were left as they are. Their views charge every clock edge whatever the
+enable (about 32 of the 44.2 mW in the macros in release 1.0), so gating them would show no saving
+in the sign-off power estimate.
+
 Databases
 =========
 

@@ -16,14 +16,28 @@ candidate evaluator light blue, score argmax dark blue, link unit lavender, hand
 stream pins on the south edge in red, and the signal wires on M6 and M7 blended in white. It is
 drawn by `flow/picture.tcl` (`make picture`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, bench, flow and checks are those of commit
-d436d75, and the commits after that add only run records, the layout picture and documents. Run
-16 built it with `make signoff` on a clean clone in an empty environment at 8 threads. The stages
-up to detailed routing were built at commit 9f86dd0, which differs from d436d75 in no input of
-those stages, and the ECO stage, the finish, the sign-off run, the own checks and the hand-off
-views at d436d75.
+Releases are named by their commit. The figures of the targets table below are release 1.0's and
+hold for commit d717354 only. The commits on main after it carry the release 1.1 work, which is not
+signed off yet.
+
+| Release | Commit | Run | Sign-off |
+|---|---|---|---|
+| 1.0 | d717354 | 16 | `make signoff` and `signoff run --release`: SIGNOFF PASS, nothing pending |
+| 1.1 | not made yet | candidates 18 and 19, at global route | not signed off |
+
+### Release 1.0
+
+Release 1.0 is commit d717354. Its RTL, bench, flow and checks are those of commit d436d75, and
+the commits after that add only run records, the layout picture and documents. Run 16 built it
+with `make signoff` on a clean clone in an empty environment at 8 threads. The stages up to
+detailed routing were built at commit 9f86dd0, which differs from d436d75 in no input of those
+stages, and the ECO stage, the finish, the sign-off run, the own checks and the hand-off views at
+d436d75. To rebuild it, check out d717354 in a clean clone, leave `build/` empty and run `make
+signoff` (about 2 h 30 min at 8 threads on the machine of runs 9 to 16). Run 17 rebuilt it through
+detailed routing with the global-route figures of runs 9 and 11, and gives the SHA-256 of each
+stage's database for later comparison.
 
 The sign-off run of `make signoff` ended `SIGNOFF PASS qdec: 28 passed` (lock not applicable in
 the clone's folder), and `signoff run signoff/qdec.toml --release` on the same build from a
@@ -33,7 +47,33 @@ passed. The record is `runs/016-release.rst`. The run before it (run 15, at be45
 LVS and routing because the ECO stage wrote its database after an extraction that drops the
 router's patches; record 15 gives the cause and the fix.
 
-## Targets and results
+### Release 1.1, in progress
+
+Release 1.1 recovers area and power at the same function, outline, clocks, corners and limits. The
+following commits on main carry it.
+
+| Commit | Change |
+|---|---|
+| c10b53a, b6b664a, 361864e | RTL after freeze: no reset on the hand-off payload, resets on the 112 posterior-store hit bits only (argued bit by bit in the specification, Section 7.3), and clock gates on four more register groups (gated share 71.65%, the layout report's limit raised to 71.2%) |
+| d5ff41d | scan chains ordered again after the clock tree within windows of 16 flip-flops, with the chain checks in the routed target check; hold after the tree repaired to 0 ps |
+| 181b256 | the hold step from global route to extraction measured (`make hold-step`), the layer RC of the estimate fitted to the block's extraction, hold margin 10 ps at global route and 2 ps in the ECO stage |
+| 07183a1 | early timing models beside the late ones, integration tables written by `make signoff` and compared with the committed ones |
+| 7a76a99 | CI parts side by side |
+
+The targets of the release, with the 1.0 figures and what the candidate runs have shown so far, are
+given below. They are targets of this release, not limits. Figures at global route are estimates
+of the flow, not sign-off figures.
+
+| Target | Release 1.0 (run 16) | Release 1.1 target | Release 1.1 so far |
+|---|---|---|---|
+| Hold buffers in the routed block | 11,103 (11,099 before the ECO stage, which added 4) | at most 6,000, no barred master | 6,205 at global route in run 19, before the ECO stage (8,075 in run 18) |
+| Cells without taps and fillers | 83,102 routed | at most 78,000 routed | 62,010 logic cells synthesized (63,235 in 1.0); 77,513 at global route in run 19, before the ECO stage |
+| Workload power (sign-off power check) | 62.8 mW, estimate | at most 61.5 mW | not measured yet |
+| Setup at SS, `func` | +21.3 ps, TNS 0 | at least 0, TNS 0 | -2.7 ps at global route in run 19, TNS -2.7 ps (run 18: -11.9 ps; release 1.0: +7.2 ps there) |
+| Hold at SS and FF, both modes | +26.6 and +7.8 ps | at least 0 | +3.7 ps at FF at global route in run 19, an estimate after repair to 10 ps |
+| Every other limit of the lock | met | met | not judged yet |
+
+## Targets and results of release 1.0
 
 Figures are from run 16 in `runs/runs.rst` (flow of commit d436d75, sign-off command 1.6d,
 parasitics extracted by the command), unless the row says otherwise.
@@ -64,84 +104,93 @@ parasitics extracted by the command), unless the row says otherwise.
 
 ## Status
 
-RTL freeze: the RTL of commit 4b317a9 is frozen. Since then the top level only gained the
-elaboration stop for lane counts other than four (commit 02c45d6), which leaves the synthesized
-database byte-identical.
+RTL freeze: the RTL of commit 4b317a9 was frozen for release 1.0, and the top level then gained
+only the elaboration stop for lane counts other than four (commit 02c45d6). Release 1.1 changes
+the RTL after freeze in three commits (c10b53a, b6b664a, 361864e), each with its reason from a
+report in the specification (Sections 5, 7.3 and 13). The bench is locked and unchanged, and
+passes all its runs on the changed RTL; mutants (29 of 30 and 20 of 20 caught) and coverage
+(100% of lines and branches) were run on it as well.
 
 Closed, in this repository:
 
 - The specification, interface datasheet, design review table and integration notes in `doc/`.
-  The specification states the measured size (63,235 cells at L = 4, with an account by unit),
-  the frozen outline, the clock-gating plan with its share, and why L = 4 is the only lane count.
+  The specification states the measured size (63,235 cells at L = 4 in release 1.0, with an
+  account by unit), the frozen outline, the clock-gating plan with its share, which flip-flops are
+  reset and why, and why L = 4 is the only lane count.
 - The reference model and schedule builder in `model/`, with generated cases in `tests/cases/`.
-- The full-size RTL at L = 4 with all ten macros, and the self-checking testbench with 11 runs,
-  including a triple table set that makes every triple subset win by construction.
+- The full-size RTL at L = 4 with all ten macros, and the self-checking testbench, including a
+  triple table set that makes every triple subset win by construction.
 - The flow from synthesis to GDS (`make final`): seven-layer set-up, synthesis, scan swap,
   floorplan with the frozen outline, macros, pins and power grid by script, scan stitching,
-  placement, clock trees with the macro clock pins on the register tree, hold repair with 15 ps
-  of margin, global and detailed routing on M2 to M7, filler cells, an ECO stage on the routed
-  database (scan-output buffers, setup sizing and hold buffers from extracted parasitics with the
-  flow's don't-use list, and one full reroute of every wire), the final report and the GDS. Each
-  stage is redone when the content of its inputs changes, and a build folder can move.
+  placement, clock trees with the macro clock pins on the register tree, the chains ordered again
+  after the tree, hold repair to 0 ps after the tree and to 10 ps at global route with layer RC
+  fitted to the block's extraction, global and detailed routing on M2 to M7, filler cells, an ECO
+  stage on the routed database (scan-output buffers, setup sizing and hold buffers from extracted
+  parasitics with the flow's don't-use list, and one full reroute of every wire), the final report
+  and the GDS. Each stage is redone when the content of its inputs changes, and a build folder can
+  move.
 - The hand-off views (`make handoff`, and `make handoff-views` on a routed database): GDS,
   netlist with and without supply connections, SPEF, stand-alone mode SDCs written by the timing
-  tool, a seven-layer LEF abstract, and Liberty at SS, TT and FF with the die area and supply
-  pg_pins, each compared with the block's own port timing. The view check fails on five spoilt
-  copies.
+  tool, a seven-layer LEF abstract, and late and early Liberty models at SS, TT and FF with the
+  die area and supply pg_pins, each compared with the block's own latest and earliest port timing.
+  The view check fails on seven spoilt copies.
 - The project's own checks, each shown to fail on a bad input in `make test`: scan shift through
   every chain, the GDS layer check, the layout report (track use, SLVT share, outline, clock
   gating, clock arrival), the four-state reset check, the lane-count check, and the floorplan and
-  scan target check, which also holds the routed block to the frozen outline and to the don't-use
-  list (`make check-targets-final`).
+  scan target check, which also holds the routed block to the frozen outline, the don't-use list
+  and the chains as ordered after the tree (`make check-targets-final`).
+- Measurement scripts for the hold work: `make hold-step` (the step from the global-route estimate
+  to extraction, with a layer RC fit) and `make hold-classes` (hold buffers by path class).
 - `signoff/pending` is empty.
 
-Open (not blocking the release; each is written down with its figures):
+Open (each is written down with its figures):
 
-- Hold buffers (design review R20, record 13). The routed block carries about 11,100 hold
-  buffers (6.6% of the cell area, 115 uW in run 11), 86% on scan shift paths between
-  neighbouring flip-flops. 5,273 of them only reach the 15 ps margin of the repair after the
-  clock tree and at global route. Moving that margin to the ECO stage's extracted repair, or
-  re-stitching the chains after the clock tree, needs a full run that was not made. Listed as an
-  area-and-power finding.
-- Area and power recovery in the frozen RTL (specification, Sections 5 and 13): the unread reset
-  of the hand-off payload (606 cells), resets on 2,248 posterior-store pipeline flip-flops that only
-  their hit bits need (not checked bit by bit), and four ungated register groups that hold their
-  value most cycles (about 1.2 mW of flip-flop power in all, the syndrome bits alone about 180 uW
-  that one gate would save). None was changed.
-- The ECO stage routes every wire again (about 50 minutes). An incremental route of the changed
-  nets was tried three more ways (record 14) and did not reach 0 violations, and its iterations
-  took as long as full ones.
+- Release 1.1 is not built to sign-off. Runs 18 and 19 (record 18) were judged at global route only: detailed routing, the ECO stage, the sign-off run, the own checks and the hand-off views have not been run on the release 1.1 netlist, so its power, routed cell count, extracted timing, DRC and LVS are not known. Run 19 carries every change of release 1.1 and is the candidate to take through `make signoff`, record with `signoff run --record`, and then rebuild clean as the release run.
+- `runs/signoff.csv` still holds run 11's figures and `doc/integration_figures.rst` run 11's tables
+  in the format before the tables were compared. Release 1.1 moves power, cells and area by more
+  than the record check's 2%, so `make signoff` on main fails the record check and the tables
+  comparison until a candidate of the release commit is recorded with `signoff run --record` and
+  its tables are committed (design review R25 and R29).
+- Setup at global route after the RTL recovery: run 18 read -11.9 ps at SS (TNS -551.7 ps) at
+  `u_ssf.u_argmax.alive[185]`, on a 1,059 ps path from `u_ssf.u_argmax.step[1]` through the search
+  logic, where release 1.0 read +7.2 ps (run 17). Setup repair at global route reached +0.3 ps, and
+  the hold buffers inserted after it took the rest. Whether the ECO stage's sizing recovers it is
+  not known yet.
+- Area and power figures of release 1.1 (routed cells, power by group) are not measured yet. The
+  RTL changes saved 1,225 logic cells and 196 um2 in synthesis; the removed reset gates also
+  inverted the flip-flops' only output, so inverters took their place.
+- The ECO stage routes every wire again (about 50 minutes at the speed of runs 9 to 16). An
+  incremental route of the changed nets was tried three more ways (record 14) and did not reach 0
+  violations, and its iterations took as long as full ones.
 - A bank-conflict round: the interface datasheet defines its fixed fields, value ranges and field
   relations, which `+test=conflict` checks, but the reference model does not reproduce the bank's
   merged read, so its correction and counts stay undefined.
-- Mutant survivors 5, 92 and 104 change registers only while no port can see them; the argument is
-  in the specification, Section 14.4. No document gives their reset values, so no bench check was
-  added.
-- Hand-off views (doc/integration.rst Section 7): the Liberty models have one clock-to-output arc
-  per output, so hold at the chip's receivers is optimistic by up to 34 ps and setup at outputs
-  with a long internal wire by up to 10 ps; no shift-mode model is handed over; the kit's ICG
-  Liberty loses its clock arc under `scan_en` = 1 in a plain OpenSTA session (the sign-off
-  command's own library copy does not); the abstract has no antenna data; one SPEF serves all
-  corners.
-- The comment in `flow/grt_layers.tcl` gives 32,000 M2 violations for run 8, where the log shows
-  about 30,500. It is left as it is, because editing the file would redo global routing.
+- Mutant survivor 5 changes `macro_step` only while no port can see it; the argument is in the
+  specification, Section 14.4. No document gives its reset value, so no bench check was added.
+- Hand-off views (doc/integration.rst Section 7): the early model is exact at zero external load
+  and earlier than the block under load, which is pessimistic for hold; both models take the
+  output slew of the latest path and hold one clock-to-output arc per output; no shift-mode model
+  is handed over; the kit's ICG Liberty loses its clock arc under `scan_en` = 1 in a plain
+  OpenSTA session (the sign-off command's own library copy does not); the abstract has no antenna
+  data; one SPEF serves all corners. The model comparison was run on run 17's database finished
+  without the ECO stage, not on a release database.
 - A clean build in another folder once differed from run 9 from the first detailed-routing
-  iteration on, for a reason not found. Runs 12 and 15 reproduced run 9's databases byte for
-  byte through detailed routing, so it was not seen again.
+  iteration on, for a reason not found. Runs 12, 15 and 17 reproduced run 9's figures through
+  global route, so it was not seen again.
 - The own checks have known limits: the scan shift check runs without delays and in two-state
   Verilator with two random starts, the four-state reset check has RTL `if` statements that read X
   as false and does not exercise back-pressure, and the track-use figures count one track for each
   wire.
-- The integration notes and their generated tables (`doc/integration_figures.rst`) and the model
-  comparison of `doc/integration.rst` Section 7 give the figures of run 11's routed database. The
-  release database of run 16 differs from it in the ECO stage's hold buffers (four BUFx2 in place
-  of three HB4xp67), and the tables were not regenerated from it for this release.
-- `runs/signoff.csv` holds run 11's figures. It was not renewed with `--record` on run 16, whose
-  record check passed against it within the 2% band.
-- CI (`make test`) takes about 37 minutes, above the 20-minute aim.
+- CI (`make test`) takes about 45 minutes, above the 20-minute aim. With its parts side by side,
+  `.ci/run` on a clean clone of commit 07183a1 in an empty environment took 45 min 22 s on the build
+  machine of run 17 with nothing else running, and 46 min 57 s on commit 37d3b13 beside two
+  global-route runs. The bench, mutant and coverage groups (about 13 minutes together) now run
+  beside the flow, and the serial chain of synthesis, floorplan and placement (about 41 minutes on
+  this machine, against about 17 on that of runs 9 to 16) with the checks after it sets the time.
 - The block is one flat level with no hardened partition, so flat timing across a hierarchy does
   not apply to it. Figures that rest on the macros' typical-only views (macro timing, power, IR
-  drop) are estimates.
+  drop) are estimates. The macro views charge every clock edge whatever the enable, so the macro
+  enables were left as they are (design review R30).
 
 ## Build and test
 
@@ -152,20 +201,21 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it, about 37 minutes): model self-tests, the lane-count check and its fault case, bench, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
+| `make test` | the continuous-integration run (`.ci/run` calls it, about 45 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
 | `make lane-count` | elaboration at L = 4 (must pass) and 3, 5, 6 (must stop) |
-| `make place`, `make final` | the flow through `flow/Makefile` to placement, or to the routed database and GDS (about 2 h 15 min at 8 threads) |
+| `make place`, `make final` | the flow through `flow/Makefile` to placement, or to the routed database and GDS (about 2 h 15 min at 8 threads on the machine of runs 9 to 16, longer on that of run 17) |
 | `make scan-shift`, `make layer-check`, `make layout-report`, `make check-targets-final` | the own checks on the routed block |
 | `make cell-account` | cells by unit and kind in the synthesized netlist |
-| `make integration-figures FIGURES_RUN=...` | regenerates `doc/integration_figures.rst` from a routed database |
+| `make integration-figures FIGURES_RUN=...` | regenerates `doc/integration_figures.rst` from a routed database and its sign-off report |
+| `make hold-step`, `make hold-classes` | the hold step from global route to extraction with a layer RC fit, and the hold buffers by path class |
 | `make picture` | the layout picture of the routed database |
 | `make schedules` | the schedule builder for L = 3 to 6 (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make handoff` | `make final`, then the hand-off views in `build/handoff/` and their check |
-| `make signoff` | `make final`, then `signoff run signoff/qdec.toml`, the own checks and the hand-off views; it fails if any of them fails |
+| `make signoff` | `make final`, then `signoff run signoff/qdec.toml`, the own checks, the hand-off views and the integration tables of its sign-off report; it fails if any of them fails or the tables differ from the committed ones |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing in it is committed.
 
