@@ -234,3 +234,36 @@ those of the placed or routed design without taps and fillers.
      - 19,564
      - 77,513
      - 018-recovery-candidates
+   * - 20
+     - d698bf9, clean clone from run 19's stages
+     - sign-off, record (release 1.1 candidate)
+     - +5.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 19,565
+     - 77,526
+     - 019-release-1.1
+   * - 21
+     - 40feaeb (branch), run 19's placement
+     - detailed route; macro clock buffers at the macro pins
+     - -2.7 (global route)
+     - -22.3
+     - +6.9 (global route)
+     - 0
+     - 0 (router)
+     - 19,519
+     - 76,899 (global route)
+     - 019-release-1.1
+   * - 22
+     - bb08086, run 20's build
+     - release run, SIGNOFF PASS with --release
+     - +5.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 19,565
+     - 77,526
+     - 019-release-1.1

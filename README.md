@@ -10,7 +10,7 @@ The block is one flat level on ASAP7 with metal M1 to M7 only, with `core_clk` a
 
 ![Routed layout, coloured by unit](runs/qdec_route.png)
 
-The picture shows the routed block of run 16, the release run (205 x 206 um die): macros in grey,
+The picture shows the routed block of run 20, the release 1.1 build (205 x 206 um die): macros in grey,
 BP stage in the west (posterior store orange, lanes yellow, control red), flip sequencer green,
 candidate evaluator light blue, score argmax dark blue, link unit lavender, hand-off pink, the
 stream pins on the south edge in red, and the signal wires on M6 and M7 blended in white. It is
@@ -19,13 +19,13 @@ drawn by `flow/picture.tcl` (`make picture`).
 ## Releases
 
 Releases are named by their commit. The figures of the targets table below are release 1.0's and
-hold for commit d717354 only. The commits on main after it carry the release 1.1 work, which is not
-signed off yet.
+hold for commit d717354 only. Release 1.1 is commit bb08086 (runs 20 and 22, record 19). Commits
+after bb08086 change documents and records only.
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
 | 1.0 | d717354 | 16 | `make signoff` and `signoff run --release`: SIGNOFF PASS, nothing pending |
-| 1.1 | not made yet | candidates 18 and 19, at global route | not signed off |
+| 1.1 | bb08086 | 20 (candidate, record) and 22 (release run) | `make signoff` and `signoff run --release`: SIGNOFF PASS, nothing pending; hold-buffer target missed (6,205 against 6,000) |
 
 ### Release 1.0
 
@@ -47,7 +47,7 @@ passed. The record is `runs/016-release.rst`. The run before it (run 15, at be45
 LVS and routing because the ECO stage wrote its database after an extraction that drops the
 router's patches; record 15 gives the cause and the fix.
 
-### Release 1.1, in progress
+### Release 1.1
 
 Release 1.1 recovers area and power at the same function, outline, clocks, corners and limits. The
 following commits on main carry it.
@@ -66,12 +66,12 @@ of the flow, not sign-off figures.
 
 | Target | Release 1.0 (run 16) | Release 1.1 target | Release 1.1 so far |
 |---|---|---|---|
-| Hold buffers in the routed block | 11,103 (11,099 before the ECO stage, which added 4) | at most 6,000, no barred master | 6,205 at global route in run 19, before the ECO stage (8,075 in run 18) |
-| Cells without taps and fillers | 83,102 routed | at most 78,000 routed | 62,010 logic cells synthesized (63,235 in 1.0); 77,513 at global route in run 19, before the ECO stage |
-| Workload power (sign-off power check) | 62.8 mW, estimate | at most 61.5 mW | not measured yet |
-| Setup at SS, `func` | +21.3 ps, TNS 0 | at least 0, TNS 0 | -2.7 ps at global route in run 19, TNS -2.7 ps (run 18: -11.9 ps; release 1.0: +7.2 ps there) |
-| Hold at SS and FF, both modes | +26.6 and +7.8 ps | at least 0 | +3.7 ps at FF at global route in run 19, an estimate after repair to 10 ps |
-| Every other limit of the lock | met | met | not judged yet |
+| Hold buffers in the routed block | 11,103 (11,099 before the ECO stage, which added 4) | at most 6,000, no barred master | MISSED: 6,205 (run 20), no barred master; three attempts: 8,075 (run 18), 6,205 (run 19/20), 5,591 at global route in run 21 (macro clock buffers at the macro pins, not routed through the ECO stage, not in 1.1) |
+| Cells without taps and fillers | 83,102 routed | at most 78,000 routed | met: 77,526 (run 20) |
+| Workload power (sign-off power check) | 62.8 mW, estimate | at most 61.5 mW | met: 60.704 mW, estimate (run 20) |
+| Setup at SS, `func` | +21.3 ps, TNS 0 | at least 0, TNS 0 | met: +5.0 ps, TNS 0 (run 20) |
+| Hold at SS and FF, both modes | +26.6 and +7.8 ps | at least 0 | met: +3.5 ps worst (run 20) |
+| Every other limit of the lock | met | met | met: SIGNOFF PASS with `--release` (run 22) |
 
 ## Targets and results of release 1.0
 
@@ -145,7 +145,7 @@ Closed, in this repository:
 
 Open (each is written down with its figures):
 
-- Release 1.1 is not built to sign-off. Runs 18 and 19 (record 18) were judged at global route only: detailed routing, the ECO stage, the sign-off run, the own checks and the hand-off views have not been run on the release 1.1 netlist, so its power, routed cell count, extracted timing, DRC and LVS are not known. Run 19 carries every change of release 1.1 and is the candidate to take through `make signoff`, record with `signoff run --record`, and then rebuild clean as the release run.
+- Release 1.1 (bb08086) misses its hold-buffer target: 6,205 against 6,000. Run 21 placed the macro clock buffers at the macro's clock pins (branch commit 40feaeb, not on main) and reached 5,591 at global route, with setup -2.7 ps there; it was routed in detail but not taken through the ECO stage or signed off (record 19). The ECO reroute of run 20 moved setup by 11.2 ps, past its 10 ps margin; sign-off read +5.0 ps.
 - `runs/signoff.csv` still holds run 11's figures and `doc/integration_figures.rst` run 11's tables
   in the format before the tables were compared. Release 1.1 moves power, cells and area by more
   than the record check's 2%, so `make signoff` on main fails the record check and the tables
