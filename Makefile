@@ -92,6 +92,56 @@ xprop:
 	$(PYTHON) scripts/xprop.py --faults --build $(BUILD)/xprop
 
 # ----------------------------------------------------------------------------
+# Release 1.2 ECO copy
+# ----------------------------------------------------------------------------
+
+ECO_BUILD   := $(BUILD)/eco
+ECO_TREE    := $(ECO_BUILD)/tree
+ECO_CONFIG  := signoff/qdec_eco.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-tree eco-bench eco-bench-fault eco-mutants eco-cases FORCE
+
+# The hash file is rewritten only when a tracked file or a patch changes content,
+# so the copy is not redone for a new time stamp alone
+$(ECO_BUILD)/sources.sha256: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@{ git ls-files -z | xargs -0 sha256sum && sha256sum $(ECO_PATCHES) < /dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Tracked files of the checkout with every patch of eco/ applied
+$(ECO_TREE)/.sources: $(ECO_BUILD)/sources.sha256
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_TREE) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cp $< $@
+
+$(ECO_BUILD)/design.json: $(ECO_TREE)/.sources eco/design.py
+	$(PYTHON) eco/design.py $(ECO_TREE) $@
+
+eco-tree: $(ECO_BUILD)/design.json
+
+eco-bench: eco-tree
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
+eco-mutants: eco-tree
+	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out $(BUILD)/signoff/eco_mutants
+
+# The patched conflict run must fail on the release 1.1 RTL and on an RTL patch
+# that leaves the iterations line out, and pass on the patched RTL
+eco-bench-fault: eco-tree
+	eco/bench_fault.sh $(ECO_TREE) $(ECO_BUILD)/bench_fault
+
+# eco/cases.patch from the patched model; every other case file must stay as committed
+eco-cases: eco-tree
+	eco/cases.sh $(ECO_TREE) $(ECO_BUILD)/cases eco/cases.patch
+
+include flow/eco_function.mk
+
+# ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
 
@@ -232,7 +282,7 @@ test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target test-parts
 
 test-parts: model-check lane-count lane-count-fault bench xprop mutants coverage place size early check-targets \
-            check-targets-fault scan-shift-placed layer-check-cases layout-report-fault
+            check-targets-fault scan-shift-placed layer-check-cases layout-report-fault eco-bench eco-bench-fault
 
 # ----------------------------------------------------------------------------
 # Full sign-off

@@ -226,7 +226,7 @@ The status word is defined in the following table.
    * - [7]
      - tables not valid, round not decoded
    * - [6]
-     - schedule bank conflict in some step
+     - schedule bank conflict in some step, round refused
    * - [5]
      - residual syndrome nonzero at the end
    * - [4]
@@ -239,43 +239,13 @@ The status word is defined in the following table.
 A round answered with bit 7 carries the packet type and its tag, and every other field of the
 status word and every correction bit is zero.
 
-A round decoded with a schedule that addresses one bank twice in a step has bit 6 set. Such a
-schedule is a configuration error, and the host must load a conflict-free one. In such a step the
-bank reads and writes the entry at the bitwise OR of the two entry addresses and returns that one
-value to both slots, so BP works in part on the posteriors of other qubits. The answer is the same
-each time the round is decoded with the same tables and registers, but it is not a decoding of the
-syndrome. The residual weight is that of the residual which the block computed through the same
-schedule, and it can differ from the weight of the syndrome that the correction leaves. The
-following table gives what the packet of such a round holds.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Bits
-     - Content in a round with a bank conflict
-   * - status [63:48]
-     - 8, 0 and the tag, as in every round
-   * - status [47:40], [15:8], [7], [3:2]
-     - 0
-   * - status [39:32]
-     - 1 to 10, value not defined
-   * - status [31:24]
-     - 0 to 24, value not defined
-   * - status [23:16]
-     - value not defined
-   * - status [6]
-     - 1
-   * - status [5]
-     - 1 exactly when the residual weight is not zero
-   * - status [4]
-     - 1 exactly when the stop reason is BP_ZERO
-   * - status [1:0]
-     - BP_ZERO with no flip and residual weight 0, SSF_ZERO with at least one flip and residual
-       weight 0, NO_KEY with a residual weight above 0, or FLIP_LIMIT with 24 flips and a residual
-       weight above 0
-   * - correction words 0 to 6
-     - qubits 0 to 399 not defined, bits 16 to 63 of word 6 zero
+A schedule that addresses one bank twice in a step is a configuration error, and the host must load
+a conflict-free one. Such a step does not read the posteriors that the schedule names, so the block
+refuses every round decoded with it. The packet of a refused round carries the packet type, its tag
+and bit 6, and every other field of the status word and every correction bit is zero. A round with
+tables not valid is answered with bit 7 and keeps bit 6 clear, whatever the schedule holds. Release
+1.1 answers a round with a bank conflict with bit 6 set but with a correction, counts and flags that
+are not defined, and release 1.2 refuses it as described here.
 
 
 4 Tables
@@ -490,8 +460,8 @@ table gives the outcome wherever requests can meet on one address or resource.
    * - syndrome round while TABLES_VALID is 0
      - answered in order with status bit 7, the round's tag, and zero elsewhere.
    * - schedule with two slots on one bank in a step
-     - every round is answered in order with its tag and status bit 6. Its correction and other
-       status fields are not defined.
+     - every round is refused, and answered in order with status bit 6, the round's tag, and zero
+       elsewhere.
    * - ``egress_ready`` low
      - the egress FIFO fills, then the packer, SSF, hand-off register and BP hold their results in
        turn, and the parser stops. The ingress FIFO fills and ``ingress_ready`` falls. Nothing is

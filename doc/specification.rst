@@ -182,9 +182,9 @@ h[q] = sgn(P[q]) for every qubit.
 3.4 Small-set flip
 ------------------
 
-SSF is skipped when the residual syndrome is zero or when the round is not decoded (tables not
-valid). Otherwise it starts with the correction x = h, the syndrome sigma = residual, and K[g] = 0
-and B[g] = 0 for every generator g.
+SSF is skipped when the residual syndrome is zero, when the round is not decoded (tables not
+valid) and when it is refused (bank conflict, section 7.2). Otherwise it starts with the correction
+x = h, the syndrome sigma = residual, and K[g] = 0 and B[g] = 0 for every generator g.
 
 The subsets of a generator's seven qubit slots are numbered s = 0 to 62. The singles {i} come first
 (s = 0 to 6), then the pairs (i < k) in lexicographic order (s = 7 to 27), then the triples
@@ -225,7 +225,8 @@ its bursts) is a property of the algorithm, and the reference model reports it.
 ----------------
 
 Every decoded round ends with one of the stop reasons in the following table, which the status word
-reports.
+reports. A round that is not decoded or is refused reports code 0 with 0 iterations, 0 flips and
+residual weight 0, and its correction is zero.
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +434,10 @@ The reset of the hand-off payload (606 NOR2 cells, 53 um2) was never read, and i
 The flip sequencer takes ``ho_tag``, ``ho_iterations``, ``ho_conflict`` and ``ho_error`` into its
 round status only on an accepted hand-off (``accept``, which needs ``ho_valid``). It loads
 ``ho_hard`` and ``ho_residual`` into the correction and the syndrome on the same condition or
-during its own reset, and in reset the load is masked with ``load_kept`` low, so both registers
-clear whatever the payload holds. The payload clock gate therefore opens on a load only. Before,
-it also opened during reset so that the reset was seen. Only ``full`` keeps its reset, because it
+during its own reset. In reset, in a round with tables not valid (``ho_error``) and in a refused
+round (``ho_conflict``) the load is masked with ``load_kept`` low, so both registers clear whatever
+the payload holds. The payload clock gate therefore opens on a load only. Before, it also opened
+during reset so that the reset was seen. Only ``full`` keeps its reset, because it
 drives ``ho_valid``.
 
 The posterior store reset all 2,360 of its pipeline flip-flops, although only the 112 hit bits
@@ -669,11 +671,19 @@ the 28 banks, and the builder's exact cover takes the 48 above. It finds the ste
 types in the same qubit numbering and orders them for rule 3. Both shipped schedules keep sharing
 checks at least 4 steps apart and run without a stall. The builder's self-test rejects a schedule
 of spacing D (88 sharing pairs at distance 3) and a schedule with two checks swapped between two
-steps (two doubled banks). A step that addresses one bank twice is a configuration error. Since every step of a valid
-schedule reads every bank once, a bank doubled in one step is missing in another, and a faulty
-schedule has at least two faulty steps. Status bit 6 reports the error. The fields that such a
-round still defines are listed in the qdec interface datasheet, section 3.5, and section 14.3 gives
-what the bank does.
+steps (two doubled banks). A step that addresses one bank twice is a configuration error. Since
+every step of a valid schedule reads every bank once, a bank doubled in one step is missing in
+another, and a faulty schedule has at least two faulty steps.
+
+BP flags a step whose slots do not hit all 28 banks, and the flag travels with the round through the
+hand-off register as ``ho_conflict``. The block refuses such a round. The flip sequencer loads
+neither its hard decision nor its residual, reports 0 iterations and leaves the BP convergence flag
+clear, so SSF finds a zero syndrome and makes no flip. The answer carries the tag and status bit 6,
+and every other status field and every correction bit is zero, as the qdec interface datasheet,
+section 3.5, defines it. A refused round takes no longer than a decoded one, so the round interval
+of section 4 holds. Release 1.1 returns a partly decoded correction with several status fields
+undefined for such a round, and release 1.2 refuses it. Section 14.3 gives what the bank does and
+how the testbench checks the answer.
 
 7.3 Pipeline and pending bits
 -----------------------------
@@ -854,6 +864,24 @@ synchronously from its domain's synchronized reset, because the ASAP7 scan flip-
 pin. The FIFO storage words, the posterior words, the data bits of the posterior store's pipeline
 (section 7.3) and the hand-off payload are not reset. Both clocks must run while either reset is
 asserted.
+
+The reset values that this specification relies on are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Registers
+     - Reset value
+   * - PRIOR and NORM (``config_engine``)
+     - 20 and 12
+   * - ``fetch_step``, ``macro_step``, ``issue_step`` and the step of the read, minimum, normalize
+       and write stages (``bp_control``)
+     - 0
+   * - valid bits of the same stages (``fetch_on``, ``macro_valid`` to ``write_valid``)
+     - 0
+   * - hit bits of the posterior store (section 7.3)
+     - 0
 
 Each domain's synchronized reset reaches the other domain through a ``sync_cell``, as
 ``core_active`` in the link domain and ``link_active`` in the core domain. While ``link_active`` is
@@ -1270,8 +1298,8 @@ slots for triple flips. Every answer's tag is checked. The runs are listed in th
    * - ``+test=spacing``
      - a schedule with sharing checks D steps apart, same results with stalls
    * - ``+test=conflict``
-     - a schedule that addresses one bank twice in a step, with the fields that the qdec interface
-       datasheet, section 3.5, defines for such a round checked in every answer
+     - a schedule that addresses one bank twice in a step, every answer compared word for word with
+       the refused answer of the reference model (section 14.3)
    * - ``+test=errors``
      - unknown packets and tables, long unknown packets, wrong lengths, partial entries,
        out-of-range addresses, rounds before the tables are valid
@@ -1312,14 +1340,17 @@ check fails on a case folder whose rounds make single flips only.
 --------------------------------
 
 A schedule that addresses one bank twice in a step makes the bank read and write the entry at the
-bitwise OR of the two entry addresses. The answer of such a round is reproducible but is not a
-decoding of its syndrome, and its residual weight can differ from the weight of the syndrome that
-its correction leaves. The reference model decodes these rounds as if the two reads were made one
-after the other. In the conflict case set, the block's answers equal the model's in the six rounds
-that BP corrects and differ in the other three. The testbench therefore
-checks the fixed fields, the relations between the status fields and the unused qubit bits of each
-answer, as the qdec interface datasheet, section 3.5, lists them. The check fails when the same
-rounds are decoded with a conflict-free schedule, because status bit 6 is then clear.
+bitwise OR of the two entry addresses and return that one value to both slots, so BP works in part
+on the posteriors of other qubits. The block refuses such a round as section 7.2 describes, and the
+reference model gives it the same refused answer. The conflict case set replays the nine rounds of
+the short type X workload with a schedule in which two steps each read one bank twice. The testbench
+first checks that every expected answer has status bit 6 set, so that the run cannot pass on a case
+set without conflict rounds, and then compares every word of every answer.
+
+The run fails on the RTL of release 1.1 and on an RTL change that leaves out the iterations term
+(``make eco-bench-fault``). Both fail at the first round, whose expected status word is
+``8000000000000040``. Release 1.1 answers ``8000000100000050`` (1 iteration, BP converged), and the
+change without the iterations term answers ``8000000100000040``.
 
 14.4 Mutants and coverage
 -------------------------
@@ -1350,8 +1381,8 @@ when a triple of the first group wins, and the triple table set of section 14.2 
 first round.
 
 The survivor changes a register only while no port can see it. Survivor 5 gives ``macro_step`` in
-``bp_control`` the reset value 32. The register is loaded from ``fetch_step`` in the first cycle
-after reset, while the message read enable is low.
+``bp_control`` the reset value 32 in place of the 0 of section 9.2. The register is loaded from
+``fetch_step`` in the first cycle after reset, while the message read enable is low.
 
 Release 1.0 had two more survivors in control logic. Its survivor 92 removed the reset of
 ``read_slot_bank`` in the posterior store, which section 7.3 now removes by design, so that mutant
@@ -1361,11 +1392,15 @@ table entry of two or four words, and both load it first, while tables of one wo
 bits 63 to 0 only. The same change is now drawn as mutant 102 of the control draw, which the
 mutant check sets aside by rule and replaces with a new draw.
 
-Neither this specification nor the interface datasheet gives a reset value for ``macro_step``.
-Section 9.2 requires only that every flip-flop other than the groups it lists is reset. A bench
-check of its value would have to reach inside the design, which the testbench does not do, because
-its runs are repeated on the flattened mutant netlist and on the gate-level netlists, where the name
-does not exist. Survivor 5 stays listed as a survivor.
+The wrong value of survivor 5 passes down the step pipeline of ``bp_control`` with every valid bit
+low, and the message memory sees it only as an address while its read enable is low, so no port
+and no macro access shows it. A bench check of the value would have to reach inside the design,
+which the testbench does not do, because its runs are repeated on the flattened mutant netlist and
+on the gate-level netlists, where the name does not exist. Survivor 5 stays listed as a survivor.
+
+The draw on the RTL of release 1.2 holds the same mutants under the same numbers, none of them on
+the three changed lines, and gives the same results. Its only survivor is survivor 5 above. The
+coverage of the release 1.2 RTL is also that of the table.
 
 
 15 Main risks
