@@ -193,7 +193,8 @@ table with its severity, the fix or the reason for none, and the test or run tha
      - low
      - The interface datasheet defines the fixed fields, value ranges and field relations of such
        a round. The reference model does not reproduce the merged read, so the other fields stay
-       undefined.
+       undefined in release 1.1. Release 1.2 refuses such a round with a fixed answer (R31 to
+       R35 cover its ECO).
      - testbench run +test=conflict, shown failing on a conflict-free schedule
    * - R23
      - Mutants 5, 92 and 104 change registers only while no port can see them.
@@ -269,3 +270,47 @@ table with its severity, the fix or the reason for none, and the test or run tha
        project's own step from the block's earliest arrivals, beside the late model.
      - sign-off power of the release run; the model comparison and its fault case
        (``make handoff-check-fault``)
+   * - R31
+     - The functional ECO of release 1.2 was to route only the changed nets, within 30 minutes and
+       1,000 nets. On this block such a route of 65 nets stopped on a pin without access on an
+       untouched net, then left 3,488 M1 and M2 spacing violations on kept nets after two
+       13-minute iterations (record 14). Only the full reroute had converged.
+     - high
+     - The ECO stage routes incrementally first, adds the nets that the router names, and reads
+       the kept-net violations at their cause. The full reroute is the fallback. Route size and
+       stage time are targets of the release in its record, not sign-off goals, and a miss after
+       three attempts stays listed.
+     - route log of the ECO stage and the frozen check's ``nets_rerouted`` in the release record
+   * - R32
+     - Paths that the ECO does not touch were to stay within 3 ps of the base. A reroute moves the
+       clock trunks, the same placement routed twice differed by 6.2 ps, and the flow's extraction
+       and the sign-off command's differed by 6.1 ps on one database, so the bar could not be met
+       and was not defined.
+     - medium
+     - The figure is taken over endpoints whose data and clock nets were neither rerouted nor
+       edited, from the sign-off timing of the base and of the ECO block, and recorded without a
+       target. The specification's limits are the bar.
+     - before-and-after table of the release record
+   * - R33
+     - Fillers listed under ``frozen.except`` match no change, because the frozen check does not
+       compare physical cells, so the listed item fails.
+     - medium
+     - ``except`` names only what a first frozen run prints as changed, each with its reason.
+     - frozen check of ``signoff/qdec_eco.toml``
+   * - R34
+     - Tests were planned for survivors 92 and 104, which release 1.1 no longer has, and mutant
+       numbers of the patched copy's draw name other mutants. Survivor 5 cannot be seen at any
+       port.
+     - medium
+     - Survivor 5 keeps its argument, and the specification gives ``macro_step`` its reset value.
+       The patched copy's own draw is run, and each of its survivors gets a test or an argument.
+     - mutant checks of ``signoff/qdec.toml`` and ``signoff/qdec_eco.toml``
+   * - R35
+     - A clean build of the base takes about five hours on the build machine, and the ECO, a
+       second sign-off, the own checks twice and a separate candidate build do not fit in one
+       working day.
+     - medium
+     - The record is written with ``--record`` on the clean release build itself, and
+       ``--release`` runs on that build. The build starts detached, the two sign-offs and the own
+       checks run side by side, and an interrupted build resumes from the content stamps.
+     - release run of 1.2, with each stage's SHA-256 compared with release 1.1's
