@@ -288,16 +288,56 @@ test-parts: model-check lane-count lane-count-fault bench xprop mutants coverage
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the routed block, then runs the sign-off command, the project's own
-# checks and the hand-off views with the integration tables of the sign-off
+# ----------------------------------------------------------------------------
+# Release 1.2 ECO block
+# ----------------------------------------------------------------------------
+
+include flow/eco_stage.mk
+
+# The stage reads the routed release 1.1 block
+eco: final
+
+ECO_FINAL  := $(BUILD)/flow/results/asap7/qdec/eco/6_final
+ECO_CHECKS := $(CHECKS)/eco
+
+.PHONY: eco-xprop eco-checks eco-signoff
+
+# Four-state reset check of the patched RTL, with its faulted copies
+eco-xprop: eco-tree
+	$(PYTHON) $(ECO_TREE)/scripts/xprop.py --faults --build $(ECO_BUILD)/xprop
+
+# The project's layout checks on the ECO block. It keeps the chains of the base,
+# so the chain map written after the base's clock tree still applies.
+eco-checks: eco
+	$(MAKE) --no-print-directory -k FINAL=$(ECO_FINAL) CHECKS=$(ECO_CHECKS) \
+	  scan-shift layer-check layout-report check-targets-final
+
+eco-signoff: eco eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/qdec_eco
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the release 1.1 block and the ECO block, then runs the sign-off
+# command on both side by side with the project's own checks, and writes the
+# hand-off views of the ECO block with the integration tables of its sign-off
 # report. Each runs even when an earlier one fails, and the target fails if any
 # did, or if the tables differ from the committed ones. The views are written
 # before their fault cases copy them, whatever -j the caller gives.
-signoff: final
+signoff: final eco eco-synth
+	mkdir -p $(BUILD)/signoff $(CHECKS)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec || status=1; \
-	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report check-targets-final || status=1; \
-	$(MAKE) --no-print-directory -j1 handoff-views handoff-check-fault HANDOFF_FIGURES=$(FIGURES_DOC) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec > $(BUILD)/signoff/qdec.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report check-targets-final \
+	  eco-xprop eco-checks > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/qdec_eco || status=1; \
+	wait $$base || status=1; \
+	tail -n 60 $(BUILD)/signoff/qdec.log; \
+	wait $$checks || status=1; \
+	tail -n 40 $(CHECKS)/own_checks.log; \
+	$(MAKE) --no-print-directory -j1 handoff-views handoff-check-fault FINAL=$(ECO_FINAL) HANDOFF_VARIANT=eco \
+	  FIGURES_SIGNOFF=$(BUILD)/signoff/qdec_eco/report.json HANDOFF_FIGURES=$(FIGURES_DOC) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

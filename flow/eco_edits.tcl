@@ -15,7 +15,7 @@ foreach name {eco_refuse_keep_n eco_refuse_error_conflict} {
 }
 
 # Procs share these as globals, because the flow may source this file inside a proc
-set ::eco_edits [open $::env(QDEC_ECO_EDITS) w]
+set ::eco_edits [open $::env(QDEC_ECO_EDIT_REPORT) w]
 
 # ----------------------------------------------------------------------------
 # Queries

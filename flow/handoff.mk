@@ -6,6 +6,7 @@ HANDOFF              = $(BUILD)/handoff
 HANDOFF_WORK         = $(CHECKS)/handoff_work
 HANDOFF_FAULT        = $(CHECKS)/handoff_fault
 HANDOFF_CORES       ?= 2
+HANDOFF_VARIANT     ?=
 HANDOFF_JOBS        ?= 2
 HANDOFF_SESSIONS     = func_SS func_TT func_FF shift_SS
 HANDOFF_TABLES       = $(HANDOFF)/integration_figures.rst
@@ -24,6 +25,7 @@ QDEC_HANDOFF_TARGET ?= handoff-views
 # BUILD can be relative or absolute, and ORFS needs absolute paths
 HANDOFF_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                 WORK_HOME=$(abspath $(BUILD))/flow QDEC_BUILD=$(abspath $(BUILD))/flow \
+                $(if $(HANDOFF_VARIANT),FLOW_VARIANT=$(HANDOFF_VARIANT)) \
                 NUM_CORES=$(HANDOFF_CORES) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
                 QDEC_HANDOFF_DIR=$(abspath $(HANDOFF)) QDEC_HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
                 QDEC_PYTHON=$(PYTHON)

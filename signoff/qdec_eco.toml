@@ -145,4 +145,29 @@ workload = "test=workload,cases=cases"
 # Frozen layout and files
 # ----------------------------------------------------------------------------
 
-# routed database of the ECO stage, compared with the release 1.1 one
+# The patched RTL synthesized again is the reference of equiv, and the routed
+# release 1.1 block is the start of the frozen check
+[files]
+synth = "build/eco/synth/results/asap7/qdec/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/qdec/eco/6_final.odb"
+gds   = "build/flow/results/asap7/qdec/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/qdec/base/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ----------------------------------------------------------------------------
+# Own targets of the ECO
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 100
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0

@@ -79,7 +79,7 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it, about 45 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
+| `make test` | the continuous-integration run (`.ci/run` calls it, about 45 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, the bench of the patched copy and its fault cases, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
@@ -93,7 +93,10 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 | `make schedules` | the schedule builder for L = 3 to 6 (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make handoff` | `make final`, then the hand-off views in `build/handoff/` and their check |
-| `make signoff` | `make final`, then `signoff run signoff/qdec.toml`, the own checks, the hand-off views and the integration tables of its sign-off report; it fails if any of them fails or the tables differ from the committed ones |
+| `make eco-tree`, `make eco-bench`, `make eco-bench-fault`, `make eco-mutants` | the patched copy of release 1.2 in `build/eco/tree`, its sign-off bench, the conflict run on the release 1.1 RTL and on a faulted patch (both must fail), and its mutants |
+| `make eco-synth`, `make eco` | the patched RTL synthesized again (reference of `equiv`), and the functional ECO stage on the routed release 1.1 block with its finish and GDS (flow variant `eco`) |
+| `make eco-checks`, `make eco-xprop`, `make eco-signoff` | the own checks on the ECO block, the four-state reset check of the patched RTL, and `signoff run signoff/qdec_eco.toml` |
+| `make signoff` | `make final` and `make eco`, then both sign-off configurations side by side with the own checks of both blocks, and the hand-off views of the ECO block with the integration tables of its sign-off report; it fails if any of them fails or the tables differ from the committed ones |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing in it is committed.
 
