@@ -300,7 +300,7 @@ eco: final
 ECO_FINAL  := $(BUILD)/flow/results/asap7/qdec/eco/6_final
 ECO_CHECKS := $(CHECKS)/eco
 
-.PHONY: eco-xprop eco-checks eco-signoff
+.PHONY: eco-xprop eco-checks eco-signoff eco-untouched
 
 # Four-state reset check of the patched RTL, with its faulted copies
 eco-xprop: eco-tree
@@ -314,6 +314,16 @@ eco-checks: eco
 
 eco-signoff: eco eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/qdec_eco
+
+# Endpoints behind the nets that the ECO changed, and the sign-off slack of
+# every other endpoint in the base and in the ECO block
+eco-untouched:
+	mkdir -p $(ECO_CHECKS)
+	$(LAYOUT_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/eco_affected.tcl RUN_LOG_NAME_STEM=eco_affected \
+	  QDEC_AFFECTED_START=$(abspath $(FINAL).odb) QDEC_AFFECTED_ODB=$(abspath $(ECO_FINAL).odb) \
+	  QDEC_AFFECTED_OUT=$(abspath $(ECO_CHECKS))/affected.txt run
+	$(PYTHON) scripts/eco_untouched.py $(ECO_CHECKS)/affected.txt $(BUILD)/signoff/qdec $(BUILD)/signoff/qdec_eco \
+	  > $(ECO_CHECKS)/untouched.txt; status=$$?; cat $(ECO_CHECKS)/untouched.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Full sign-off
@@ -336,6 +346,7 @@ signoff: final eco eco-synth
 	tail -n 60 $(BUILD)/signoff/qdec.log; \
 	wait $$checks || status=1; \
 	tail -n 40 $(CHECKS)/own_checks.log; \
+	$(MAKE) --no-print-directory eco-untouched || status=1; \
 	$(MAKE) --no-print-directory -j1 handoff-views handoff-check-fault FINAL=$(ECO_FINAL) HANDOFF_VARIANT=eco \
 	  FIGURES_SIGNOFF=$(BUILD)/signoff/qdec_eco/report.json HANDOFF_FIGURES=$(FIGURES_DOC) || status=1; \
 	exit $$status
