@@ -132,3 +132,44 @@ Run 21 placed the macro clock buffers at the macros' clock pins (branch commit 4
 main), which took the macro input class of hold buffers from 1,332 to 779. It reached detailed
 routing with 0 violations but was not taken through the ECO stage or signed off. The ECO reroute
 of run 20 moved setup by 11.2 ps, past the stage's 10 ps margin, and sign-off read +5.0 ps.
+
+4 Release 1.2
+=============
+
+Release 1.2 refuses a round decoded with a schedule that addresses one bank twice in a step
+(interface datasheet, section 3.5). The RTL, model, bench and cases of release 1.1 stay on main,
+and the change lives in ``eco/`` as patches that ``make eco-tree`` applies to a copy. It is made as
+an ECO on the routed release 1.1 block (``make eco``), which adds two gates, routes nine nets again
+and keeps every other cell and wire. ``signoff/qdec_eco.toml`` signs the ECO block off with the
+same limits, the patched RTL synthesized again as the reference of ``equiv``, and a frozen table
+against the release 1.1 block.
+
+The release's own targets are given in the following table with the figures of run 23, the ECO
+candidate on run 20's build (record 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Release 1.2 target
+     - Run 23
+   * - Cells added (frozen check)
+     - at most 100
+     - met: 2
+   * - Start cells moved, removed
+     - none moved, removed only where listed
+     - met: 0 moved, 0 removed, nothing listed
+   * - Every limit of the specification
+     - held
+     - met: ``SIGNOFF PASS qdec_eco: 28 passed``; setup +5.0 ps, hold +3.5 ps
+   * - Nets rerouted
+     - at most 1,000
+     - met: 9, routed incrementally
+   * - ECO stage time at 8 threads
+     - under 30 minutes
+     - met: 20 min 52 s to the extracted block, and 17 min 51 s more for the finish and GDS
+
+Release 1.2 is not yet released. Its release run is ``make signoff`` on a clean clone with an
+empty build folder. Run 24 is its first part: the base, rebuilt from an empty folder, equals run
+20 in every stage database through detailed routing.

@@ -267,3 +267,25 @@ those of the placed or routed design without taps and fillers.
      - 19,565
      - 77,526
      - 019-release-1.1
+   * - 23
+     - a40c4da, run 20's build
+     - functional ECO (2 cells, 9 nets rerouted), SIGNOFF PASS of ``qdec_eco``
+     - +5.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 19,566
+     - 77,528
+     - 020-release-1.2-eco
+   * - 24
+     - 496942a, empty build folder
+     - detailed route of the base, stage databases equal to run 20's; not finished
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - 020-release-1.2-eco

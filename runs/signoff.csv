@@ -13,3 +13,17 @@ qdec,setup_slack_ns,0.005014
 qdec,synth_cells,67715
 qdec,timed_endpoints,53556
 qdec,wire_length_um,646650
+qdec_eco,bench_round_cycles,1240
+qdec_eco,cell_area_um2,11806.4
+qdec_eco,core_area_um2,40483
+qdec_eco,die_area_um2,42240.1
+qdec_eco,excepted_endpoints,11660
+qdec_eco,exceptions,14
+qdec_eco,hold_slack_ns,0.003528
+qdec_eco,max_delays_ns,1.176
+qdec_eco,period_ns,1.176
+qdec_eco,power_mw,60.7037
+qdec_eco,setup_slack_ns,0.005008
+qdec_eco,synth_cells,68930
+qdec_eco,timed_endpoints,53556
+qdec_eco,wire_length_um,646728

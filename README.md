@@ -56,11 +56,16 @@ release 1.1 signed off with nothing pending.
 Open:
 
 - Release 1.2, the functional ECO that refuses a round with a bank conflict (`eco/`,
-  `signoff/qdec_eco.toml`, `make eco`), is not yet signed off. Until then the block answers such
-  a round as release 1.1 does, with the fields that the interface datasheet, section 3.5, leaves
-  undefined.
+  `signoff/qdec_eco.toml`, `make eco`), is not yet released. Its candidate, run 23 on run 20's
+  build (record 20), ended `SIGNOFF PASS qdec_eco: 28 passed` with 2 cells added, none moved or
+  removed, 9 nets rerouted incrementally, setup +5.0 ps and hold +3.5 ps, and every own check
+  passed on the ECO block. The release run, `make signoff` from an empty build folder, has built
+  the base through detailed routing (run 24, every stage database equal to run 20's) and is not
+  finished. Until 1.2 is released, the released block answers such a round as release 1.1 does,
+  with the fields that the interface datasheet, section 3.5, leaves undefined.
 - Release 1.1 missed its hold-buffer target (6,205 against 6,000, three attempts in record 19).
-- The timing ECO stage's reroute moved setup by 11.2 ps in run 20, past its 10 ps margin.
+- The timing ECO stage's reroute moved setup by 11.2 ps in run 20, past its 10 ps margin, and
+  the flow's own extraction reads -1.1 ps there (sign-off +5.0 ps).
 - Mutant survivor 5 changes `macro_step` only while no port can see it; the argument is in the
   specification, section 14.4.
 - The own checks have known limits: the scan shift check runs without delays in two-state
