@@ -247,6 +247,13 @@ after the base's clock tree, the layer check (no shape on M8, M9, V7, V8 or V9),
 check (8 checks, the chain checks among them) and the four-state reset check of the patched RTL,
 whose two faulted copies failed as they should.
 
+The hand-off views were written from the ECO block (``make handoff-views handoff-check-fault`` with
+the ECO block's database and sign-off report), after ``make integration-figures FIGURES_RUN="run
+23"`` had written the integration tables of the ECO block, which are committed. The view check
+passed (``PASS  hand-off views in build/handoff``, the tables equal to the committed ones), and
+each of the seven spoilt copies failed with its own message, the last one being
+``integration_figures.rst differs from the committed tables at line 229``.
+
 Run 24: clean base build
 ========================
 
