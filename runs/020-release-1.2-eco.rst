@@ -270,8 +270,12 @@ were built in other clones, so the stages are reproducible across build folders:
     95b9f537773367ba...  5_1_grt.odb        equal to run 20
     f4b1ad698c0e6512...  5_2_route.odb      equal to run 20
 
-The build was in the base's ECO stage (the timing repair with its full reroute) when this record
-was written. The rest of the release run, that is the base's ECO stage and finish, the functional
+The base's ECO stage (the timing repair with its full reroute) then wrote a log equal to run 20's
+line for line, apart from times and paths. Its database ``5_route.odb`` has the same size as run
+20's and differs in 5 bytes (``cmp -l``), which are the stored path of the extraction rules file
+(``.../rel12/build/flow/platform/asap7/rcx_patterns.rules`` against run 20's clone folder), so its
+SHA-256 differs (``1ba28e0895288d77...`` against ``cbdc202db09e0e64...``). The databases after it will
+carry the same path. The build was in the final report when this record was written. The rest of the release run, that is the base's ECO stage and finish, the functional
 ECO, both sign-off runs, the own checks and the hand-off views, has not been run on this build.
 ``make signoff`` in the same clone resumes from the content stamps.
 
