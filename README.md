@@ -72,8 +72,9 @@ Open:
   Verilator, the four-state reset check reads X as false in RTL `if` statements and does not
   exercise back-pressure, and the track-use figures count one track for each wire.
 - The hand-off views have known limits, listed in the integration notes, section 7.
-- CI (`make test`) takes about 46 minutes (2,774 s at the last landing), above the 20-minute aim.
-  The serial chain of synthesis, floorplan and placement sets the time.
+- CI (`make test`) takes about 46 to 50 minutes, above the 20-minute aim: `.ci/run` on commit
+  119288f in a clean clone with an empty HOME passed in 3,025 s beside a flow run. The serial chain
+  of synthesis, floorplan and placement sets the time.
 
 ## Build and test
 
