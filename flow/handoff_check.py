@@ -440,14 +440,20 @@ def check_stack(views, kit, platform, work):
 # ----------------------------------------------------------------------------
 
 # The tables written from the sign-off report against the committed ones. Only
-# the line that names the run may differ.
+# the line that names the run and the database's SHA-256 may differ. The
+# routed database stores its clone's path to the extraction rules, so the same
+# layout built in another clone has another SHA-256.
+DATABASE_HASH = re.compile(r"sha256 (``)?[0-9a-f]{12,64}(``)?")
+
+
 def check_figures(views, document):
     generated = views / FIGURES
     for path in (generated, document):
         if not path.is_file() or path.stat().st_size == 0:
             fail(f"{path} is missing or empty")
             return
-    ours, theirs = read(generated).splitlines(), read(document).splitlines()
+    ours = [DATABASE_HASH.sub("sha256 *", line) for line in read(generated).splitlines()]
+    theirs = [DATABASE_HASH.sub("sha256 *", line) for line in read(document).splitlines()]
     for number in range(max(len(ours), len(theirs))):
         line = ours[number] if number < len(ours) else None
         committed = theirs[number] if number < len(theirs) else None
