@@ -26,6 +26,12 @@ an empty ``build/`` folder. The releases are listed in the following table, with
      - 20 (candidate and record), 22 (release run), record 19
      - ``make signoff`` and ``signoff run --release``: SIGNOFF PASS, nothing pending; the
        hold-buffer target of the release was missed (6,205 against 6,000)
+   * - 1.2
+     - d17a6d2
+     - 23 (candidate), 24 (release run), 25 (record), 26 (release check), records 20 and 21
+     - ``make signoff`` and ``signoff run --release`` of ``qdec`` and ``qdec_eco``: SIGNOFF PASS,
+       nothing pending; the view step passed only when run again after the integration tables
+       were written from the release build
 
 2 Release 1.0
 =============
@@ -144,8 +150,8 @@ and keeps every other cell and wire. ``signoff/qdec_eco.toml`` signs the ECO blo
 same limits, the patched RTL synthesized again as the reference of ``equiv``, and a frozen table
 against the release 1.1 block.
 
-The release's own targets are given in the following table with the figures of run 23, the ECO
-candidate on run 20's build (record 20).
+The release's own targets are given in the following table with the figures of run 24, the
+release run, which equal those of run 23, the candidate on run 20's build.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +159,7 @@ candidate on run 20's build (record 20).
 
    * - Target
      - Release 1.2 target
-     - Run 23
+     - Run 24
    * - Cells added (frozen check)
      - at most 100
      - met: 2
@@ -162,14 +168,24 @@ candidate on run 20's build (record 20).
      - met: 0 moved, 0 removed, nothing listed
    * - Every limit of the specification
      - held
-     - met: ``SIGNOFF PASS qdec_eco: 28 passed``; setup +5.0 ps, hold +3.5 ps
+     - met: ``SIGNOFF PASS qdec_eco: 29 passed``; setup +5.0 ps, hold +3.5 ps
    * - Nets rerouted
      - at most 1,000
      - met: 9, routed incrementally
    * - ECO stage time at 8 threads
      - under 30 minutes
-     - met: 20 min 52 s to the extracted block, and 17 min 51 s more for the finish and GDS
+     - met: 21 min 31 s to the extracted block, and 16 min 52 s more for the finish and GDS
 
-Release 1.2 is not yet released. Its release run is ``make signoff`` on a clean clone with an
-empty build folder. Run 24 is its first part: the base, rebuilt from an empty folder, equals run
-20 in every stage database through detailed routing.
+Release 1.2 is commit d17a6d2. Run 24 built it with ``make signoff`` in a clean clone with an
+empty build folder at 8 threads: the base from synthesis in about 6 h (started at 496942a, whose
+base inputs are the same), then the ECO block, both sign-off runs and the own checks of both blocks.
+Both sign-off runs ended SIGNOFF PASS, and every own check passed. The base's stage databases equal
+run 20's up to detailed routing. From the timing ECO stage on, the databases differ from run 20's
+and run 23's only in the stored path of the extraction rules, and the layouts are identical. The
+view step failed at first, because the committed integration tables named run 23's database by
+its SHA-256. The tables were written again from run 24's build (80024cf), and the view step then
+passed on the same build. Run 25 wrote the record with ``--record`` on that build, and run 26 ran
+``signoff run --release`` of both configurations on it from the committed tree, with the lock
+compared. Record 21 gives the details. After the release, 325ebc8 changed the view check to leave
+out the database's SHA-256 when it compares the integration tables, so that ``make signoff`` of the
+same commit can pass in another clone.

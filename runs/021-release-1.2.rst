@@ -76,11 +76,84 @@ run 20's and run 23's (setup +5.014 and +5.008 ps, hold +3.528 ps, 60.704 mW, ``
 ``cells_moved`` 0, ``nets_rerouted`` 9). The lock check was not applicable in the clone's folder.
 It is run by run 26.
 
+The main figures of the two reports are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure, run 24
+     - Base (release 1.1)
+     - ECO block (release 1.2)
+   * - Setup at SS, ``func``
+     - +5.014 ps
+     - +5.008 ps
+   * - Setup at SS, ``shift``
+     - +123.991 ps
+     - +123.991 ps
+   * - Hold at SS, both modes
+     - +15.569 ps
+     - +15.584 ps
+   * - Hold at FF, both modes
+     - +3.528 ps
+     - +3.528 ps
+   * - ``core_clk`` insertion at SS, skew
+     - 352.73 ps, 92.88 ps
+     - 352.72 ps, 92.87 ps
+   * - Placed cells, cell area
+     - 77,516, 11,806.14 um2
+     - 77,518, 11,806.39 um2
+   * - Wire length, vias
+     - 646,650 um, 935,114
+     - 646,728 um, 935,223
+   * - DRC beyond stock markers
+     - 0 (30,773 stock)
+     - 0 (30,774 stock)
+   * - Frozen: cells added, removed, resized, moved, nets rerouted
+     - -
+     - 2, 0, 0, 0, 9
+
+The sign-off power groups of both blocks, read from the two reports of run 24 with
+``scripts/power_groups.py``, are given below in mW. They equal runs 20 and 23.
+
+::
+
+    group                   base         eco
+    total                 60.704      60.704
+    clock network          7.003       7.003
+    sequential             5.325       5.325
+    combinational          4.196       4.196
+    macros                44.180      44.180
+    internal              42.419      42.419
+    switching              6.035       6.036
+    leakage                1.449       1.449
+
+``make eco-untouched`` read the per-endpoint slack of both sign-off runs of run 24 outside the 689
+endpoints behind the 9 changed nets. Its table is given below and equals run 23's line for line.
+The worst slack of the untouched endpoints is the same in both blocks. The cause of the single
+moves is given further below.
+
+::
+
+    nets changed 9, endpoints behind them 689
+    mode       check endpoints untouched   base worst    ECO worst   max change
+    func   SS  setup     26779     26090       5.0 ps       5.0 ps       5.5 ps
+    func   SS  hold      26773     26084      20.3 ps      20.3 ps       3.8 ps
+    func   TT  setup     26779     26090     300.3 ps     300.3 ps       3.4 ps
+    func   TT  hold      26773     26084      11.5 ps      11.5 ps       2.8 ps
+    func   FF  setup     26779     26090     444.5 ps     444.5 ps       2.2 ps
+    func   FF  hold      26773     26084       4.7 ps       4.7 ps       1.8 ps
+    shift  SS  setup     26777     26088     124.0 ps     124.0 ps       5.5 ps
+    shift  SS  hold      26750     26061      20.3 ps      20.3 ps       3.8 ps
+    shift  TT  setup     26777     26088     202.0 ps     202.0 ps       3.4 ps
+    shift  TT  hold      26750     26061      11.5 ps      11.5 ps       2.8 ps
+    shift  FF  setup     26777     26088     245.9 ps     245.9 ps       2.2 ps
+    shift  FF  hold      26750     26061       4.7 ps       4.7 ps       1.8 ps
+
 The own checks passed on both blocks: the four-state reset check of the release 1.1 RTL and of the
 patched RTL (each with its two faulted copies failing as they should), scan shift of 12,453
 flip-flops in 16 chains, the layer check, the layout report (8 checks) and the routed target check
-(8 checks). The untouched-endpoint table equals run 23's line for line (largest move 5.5 ps at SS
-setup, worst slacks equal).
+(8 checks).
 
 The last step failed. The view check compares the integration tables that it writes from the
 ECO block with the committed ones, and those name run 23's database by its SHA-256::
@@ -170,6 +243,47 @@ The file that both runs wrote is equal, byte for byte, to the committed ``runs/s
 20 and 23), since every recorded figure is the same, so the committed file stands as run 25's
 record.
 
+Run 26: release check
+=====================
+
+Commit d17a6d2 holds the record of runs 24 and 25, and its tree equals 80024cf in every input of
+the build and the sign-off. From a checkout of d17a6d2 beside the locked limits, with run 24's
+build linked in as ``build/``, ``signoff run --release`` of both configurations ran side by side
+from 01:21 to 02:23 UTC, beside a CI run. ``signoff/pending`` is empty. Both ended SIGNOFF PASS,
+with the lock compared and the record within its bounds::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 2379 s
+    PASS  drc          3 of 3 items passed, 3199 s
+    PASS  mutants      2 of 2 items passed, 3320 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS qdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 850 s
+    PASS  slack        42 of 42 items passed, 1949 s
+    PASS  drc          3 of 3 items passed, 3344 s
+    PASS  mutants      2 of 2 items passed, 3474 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS qdec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2 is therefore commit d17a6d2.
+
+The CI run beside it, ``.ci/run`` on d17a6d2 in a clean clone with an empty HOME at a lower
+priority, passed in 3,488 s.
+
+View check after the release
+============================
+
+The view check was changed after the release, in 325ebc8, to leave out the database's SHA-256 as
+well as the run's name when it compares the integration tables. Every table line is still
+compared. On run 24's views the changed check passed against run 23's tables (the committed tables
+of 5ea0efd, which name run 23's database), failed at line 229 on the ``figures_value`` fault case,
+and failed at line 229 on a copy of the tables with one changed value. The whole view step and its
+fault target were not run again with it, and release 1.2 keeps the check as it was.
+
 Cause of the moves on untouched endpoints
 =========================================
 
@@ -194,7 +308,7 @@ among them, so the clock wires were put back exactly. The moves have two causes.
   the ``core_clk`` register whose clock arrival is nearest the mean. Femtofarad changes on clock
   nets beside the rerouted wires moved the mean by 9 fs, so another register, 1 fs away, became
   the reference, and the 56 scan port paths moved by 1.53 ps either way with unchanged data
-  paths. Why the two registers' derated arrivals differ by 1.5 ps while their undeated arrivals
+  paths. Why the two registers' derated arrivals differ by 1.5 ps while their arrivals before derating
   differ by 1 fs was not traced.
 
 No differing arc lies on a driver shared with a changed net, and both extractions ran with the
@@ -224,12 +338,12 @@ stored wires, and each showed an unbroken wire across the supposed gap. The rout
 Not run or open
 ===============
 
-- The view check of ``make signoff`` compares the SHA-256 of the database named in the committed
-  integration tables, and the database stores the clone's absolute path to the extraction rules.
-  The check therefore fails in a clone other than the one that wrote the tables, as it did in run
-  24. The tables were written again from run 24's build and the view step was run again on its
-  own. Making the stored path independent of the clone would change the stage inputs of release
-  1.1, and was not done.
+- In release 1.2 the view check of ``make signoff`` compares the SHA-256 of the database named in
+  the committed integration tables, and the database stores the clone's absolute path to the
+  extraction rules, so the check fails in a clone other than the one that wrote the tables, as it
+  did in run 24. The check was changed after the release (325ebc8), and that change has not been
+  through a whole ``make signoff``. Making the stored path independent of the clone would change
+  the stage inputs of release 1.1, and was not done.
 - The ECO stage's retry after a router access error (DRT-1231) did not occur in runs 23 or 24, so
   that path is untested. The put-back of the kept clock wires holds only while the route stays
   within its first three iterations, and the stage stops otherwise.

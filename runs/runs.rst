@@ -279,13 +279,36 @@ those of the placed or routed design without taps and fillers.
      - 77,528
      - 020-release-1.2-eco
    * - 24
-     - 496942a, empty build folder
-     - detailed route of the base, stage databases equal to run 20's; not finished
-     - -
-     - -
-     - -
+     - 496942a, then 619a66a, empty build folder
+     - release run of 1.2: base and ECO block rebuilt, SIGNOFF PASS of ``qdec`` and ``qdec_eco``;
+       view check failed on the tables' database SHA-256, passed again at 80024cf
+     - +5.0
      - 0
-     - 0 (router)
-     - -
-     - -
-     - 020-release-1.2-eco
+     - +3.5
+     - 0
+     - 0
+     - 19,566
+     - 77,528
+     - 020-release-1.2-eco, 021-release-1.2
+   * - 25
+     - 619a66a, run 24's build
+     - ``--record`` of both configurations
+     - +5.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 19,566
+     - 77,528
+     - 021-release-1.2
+   * - 26
+     - d17a6d2, run 24's build
+     - ``--release`` of both configurations
+     - +5.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 19,566
+     - 77,528
+     - 021-release-1.2

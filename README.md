@@ -10,27 +10,30 @@ The block is one flat level on ASAP7 with metal M1 to M7 only, with `core_clk` a
 
 ![Routed layout, coloured by unit](runs/qdec_route.png)
 
-The picture shows the routed block of run 20 (205 x 206 um die): macros in grey, BP stage in the
-west (posterior store orange, lanes yellow, control red), flip sequencer green, candidate evaluator
-light blue, score argmax dark blue, link unit lavender, hand-off pink, stream pins on the south edge
-in red, and the M6 and M7 wires in white. `make picture` draws it.
+The picture shows the routed release 1.1 block of run 20 (205 x 206 um die): macros in grey, BP
+stage in the west (posterior store orange, lanes yellow, control red), flip sequencer green,
+candidate evaluator light blue, score argmax dark blue, link unit lavender, hand-off pink, stream
+pins on the south edge in red, and the M6 and M7 wires in white. The release 1.2 block differs
+from it by two gates and nine rerouted nets. `make picture` draws it.
 
 ## Targets and results
 
-The current release is 1.1, commit bb08086, signed off by run 22 on the build of run 20 (runs 20
-to 22 in `runs/runs.rst`, record 19). `doc/releases.rst` lists every release. The figures below
-are run 20's sign-off figures (sign-off command 1.6d, parasitics extracted by the command) unless
-the row names another source.
+The current release is 1.2, commit d17a6d2. It is the release 1.1 block with one functional
+ECO that refuses a round with a bank conflict (interface datasheet, section 3.5). Run 24 built it
+with `make signoff` from an empty build folder, run 25 wrote the record and run 26 is its
+`--release` check (record 21). `doc/releases.rst` lists every release. The figures below are the
+sign-off figures of the ECO block in run 24 (sign-off command 1.6d, parasitics extracted by the
+command) unless the row names another source.
 
-| Target (specification) | Limit | Run 20 | Source |
+| Target (specification) | Limit | Run 24 | Source |
 |---|---|---|---|
 | `core_clk` setup at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | +5.0 ps, TNS 0 | sign-off timing, func |
 | `link_clk` and scan shift setup | 2.0 ns and 10 ns | met; shift +124.0 ps at SS | sign-off timing |
 | Hold at SS and FF, both modes | 8 ps uncertainty | +15.6 ps at SS, +3.5 ps at FF | sign-off timing |
 | Clocks | one tree each, macros on the register tree | `core_clk` insertion 353 ps at SS, skew 92.9 ps, slew 30.9 ps; port skew 52.7 ps | sign-off clocks |
 | Round interval | at most 2,000 core cycles | 1,240 | sign-off bench |
-| Size | 63,235 logic cells planned at L = 4 (measured, replaces about 50,000) | 62,010 logic cells; 77,526 routed cells with buffers | sign-off size, layout |
-| Size ceiling | 1.5 x 66,700 cells synthesized | 67,715 | sign-off size |
+| Size | 63,235 logic cells planned at L = 4 (measured, replaces about 50,000) | 62,010 logic cells in release 1.1 and the 2 ECO gates; 77,518 routed cells without taps, fillers and decaps | sign-off size of `qdec`, frozen, layout report |
+| Size ceiling | 1.5 x 66,700 cells synthesized | 67,715 in release 1.1's synthesis; 68,930 in the patched RTL synthesized again, the reference of `equiv` | sign-off size |
 | SRAM macros | ten at L = 4 | ten | sign-off macros |
 | SLVT share | at most 32% of instances | 9.5% | layout report |
 | Outline | near-square, 46% starting utilization, frozen at RTL freeze | die 205.308 x 205.740 um, core 200.988 x 201.420 um, 48.7% routed | sign-off goals, target check |
@@ -38,10 +41,12 @@ the row names another source.
 | Scan | full scan, 16 chains | 16 chains, 12,453 flip-flops shifted in the final netlist | scan shift check |
 | Metal layers | M1 to M7 only | no shape on M8, V7, V8, M9 or V9 | layer check, sign-off routing |
 | Static IR drop | 3% per rail | 1.90% (13.3 mV), estimate | sign-off ir |
-| DRC and LVS | kit deck, nothing beyond a stock block's | 0 beyond 30,773 stock markers, LVS clean | sign-off drc, lvs |
+| DRC and LVS | kit deck, nothing beyond a stock block's | 0 beyond 30,774 stock markers, LVS clean | sign-off drc, lvs |
 | Power on the workload | recorded | 60.704 mW, of which 44.2 mW in the macros, estimate | sign-off power |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11 runs; 29 of 30 and 20 of 20 (survivor 5); 100% and 100% | sign-off bench, mutants, coverage |
-| Four-state reset check | no control output unknown after reset | passes, fails on two faulted copies | `make xprop` |
+| Four-state reset check | no control output unknown after reset | passes, fails on two faulted copies | `make eco-xprop` |
+| ECO size (release 1.2 target) | at most 100 cells added, none moved or removed | 2 added, 0 moved, 0 removed | sign-off frozen |
+| ECO route (release 1.2 target) | at most 1,000 nets rerouted, stage under 30 min at 8 threads | 9 nets; 21 min 31 s | sign-off frozen, stage log |
 | Hold buffers (release 1.1 target) | at most 6,000 | MISSED: 6,205 | `make hold-classes` |
 
 Figures that rest on the macros' typical-only views (macro timing, power, IR drop) are estimates.
@@ -50,31 +55,33 @@ Figures that rest on the macros' typical-only views (macro timing, power, IR dro
 
 Closed: the specification, interface datasheet, design review and integration notes in `doc/`;
 the reference model and cases; the RTL at L = 4 with the testbench; the flow from synthesis to GDS
-with the timing ECO stage; the hand-off views; the own checks, each shown to fail on a bad input;
-release 1.1 signed off with nothing pending.
+with the timing ECO stage; the functional ECO stage; the hand-off views; the own checks, each shown
+to fail on a bad input; releases 1.1 and 1.2 signed off with nothing pending.
 
 Open:
 
-- Release 1.2, the functional ECO that refuses a round with a bank conflict (`eco/`,
-  `signoff/qdec_eco.toml`, `make eco`), is not yet released. Its candidate, run 23 on run 20's
-  build (record 20), ended `SIGNOFF PASS qdec_eco: 28 passed` with 2 cells added, none moved or
-  removed, 9 nets rerouted incrementally, setup +5.0 ps and hold +3.5 ps, and every own check
-  passed on the ECO block. The release run, `make signoff` from an empty build folder, has built
-  the base through detailed routing (run 24, every stage database equal to run 20's) and is not
-  finished. Until 1.2 is released, the released block answers such a round as release 1.1 does,
-  with the fields that the interface datasheet, section 3.5, leaves undefined.
 - Release 1.1 missed its hold-buffer target (6,205 against 6,000, three attempts in record 19).
 - The timing ECO stage's reroute moved setup by 11.2 ps in run 20, past its 10 ps margin, and
   the flow's own extraction reads -1.1 ps there (sign-off +5.0 ps).
+- The routed databases store the clone's absolute path to the extraction rules, so their SHA-256
+  differs between clones while the layouts are equal. At release 1.2 the view check of `make
+  signoff` therefore fails in a clone other than the one that wrote the committed integration
+  tables. Since 325ebc8 the check leaves the hash out; that change has not yet been through a
+  whole `make signoff` (record 21).
+- The functional ECO stage's retry after a router access error (DRT-1231) has never run, and the
+  put-back of the kept clock wires holds only while its route stays within three iterations.
+- Untouched endpoints of the ECO block move by up to 5.5 ps against release 1.1, from coupling to
+  the rerouted wires and a changed scan reference register (record 21). Part of the reference
+  move is not traced.
 - Mutant survivor 5 changes `macro_step` only while no port can see it; the argument is in the
   specification, section 14.4.
 - The own checks have known limits: the scan shift check runs without delays in two-state
   Verilator, the four-state reset check reads X as false in RTL `if` statements and does not
   exercise back-pressure, and the track-use figures count one track for each wire.
 - The hand-off views have known limits, listed in the integration notes, section 7.
-- CI (`make test`) takes about 46 to 50 minutes, above the 20-minute aim: `.ci/run` on commit
-  119288f in a clean clone with an empty HOME passed in 3,025 s beside a flow run. The serial chain
-  of synthesis, floorplan and placement sets the time.
+- CI (`make test`) takes about 50 to 60 minutes, above the 20-minute aim: `.ci/run` on commit
+  d17a6d2 in a clean clone with an empty HOME passed in 3,488 s beside the two sign-off runs of
+  run 26. The serial chain of synthesis, floorplan and placement sets the time.
 
 ## Build and test
 
@@ -85,7 +92,7 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it, about 45 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, the bench of the patched copy and its fault cases, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
+| `make test` | the continuous-integration run (`.ci/run` calls it, about 50 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, the bench of the patched copy and its fault cases, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
@@ -102,7 +109,7 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 | `make eco-tree`, `make eco-bench`, `make eco-bench-fault`, `make eco-mutants` | the patched copy of release 1.2 in `build/eco/tree`, its sign-off bench, the conflict run on the release 1.1 RTL and on a faulted patch (both must fail), and its mutants |
 | `make eco-synth`, `make eco` | the patched RTL synthesized again (reference of `equiv`), and the functional ECO stage on the routed release 1.1 block with its finish and GDS (flow variant `eco`) |
 | `make eco-checks`, `make eco-xprop`, `make eco-signoff` | the own checks on the ECO block, the four-state reset check of the patched RTL, and `signoff run signoff/qdec_eco.toml` |
-| `make signoff` | `make final` and `make eco`, then both sign-off configurations side by side with the own checks of both blocks, and the hand-off views of the ECO block with the integration tables of its sign-off report; it fails if any of them fails or the tables differ from the committed ones |
+| `make signoff` | `make final` and `make eco`, then both sign-off configurations side by side with the own checks of both blocks, and the hand-off views of the ECO block with the integration tables of its sign-off report; it fails if any of them fails or the tables differ from the committed ones (the database's SHA-256 and the run's name left out) |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing in it is committed.
 
