@@ -281,8 +281,11 @@ The view check was changed after the release, in 325ebc8, to leave out the datab
 well as the run's name when it compares the integration tables. Every table line is still
 compared. On run 24's views the changed check passed against run 23's tables (the committed tables
 of 5ea0efd, which name run 23's database), failed at line 229 on the ``figures_value`` fault case,
-and failed at line 229 on a copy of the tables with one changed value. The whole view step and its
-fault target were not run again with it, and release 1.2 keeps the check as it was.
+and failed at line 229 on a copy of the tables with one changed value. The view step of ``make
+signoff`` was then run at fb4eacc on run 24's build, with run 23's tables in place of the committed
+ones (``HANDOFF_FIGURES``). It passed (``PASS  hand-off views in build/handoff``), and the seven
+spoilt copies of its fault target failed with the same messages as above. Release 1.2 keeps the
+check as it was.
 
 Cause of the moves on untouched endpoints
 =========================================
@@ -341,9 +344,10 @@ Not run or open
 - In release 1.2 the view check of ``make signoff`` compares the SHA-256 of the database named in
   the committed integration tables, and the database stores the clone's absolute path to the
   extraction rules, so the check fails in a clone other than the one that wrote the tables, as it
-  did in run 24. The check was changed after the release (325ebc8), and that change has not been
-  through a whole ``make signoff``. Making the stored path independent of the clone would change
-  the stage inputs of release 1.1, and was not done.
+  did in run 24. The check was changed after the release (325ebc8), and its view step passed with
+  tables from another clone, but a whole ``make signoff`` in a new clone has not been run with it.
+  Making the stored path independent of the clone would change the stage inputs of release 1.1,
+  and was not done.
 - The ECO stage's retry after a router access error (DRT-1231) did not occur in runs 23 or 24, so
   that path is untested. The put-back of the kept clock wires holds only while the route stays
   within its first three iterations, and the stage stops otherwise.

@@ -66,8 +66,8 @@ Open:
 - The routed databases store the clone's absolute path to the extraction rules, so their SHA-256
   differs between clones while the layouts are equal. At release 1.2 the view check of `make
   signoff` therefore fails in a clone other than the one that wrote the committed integration
-  tables. Since 325ebc8 the check leaves the hash out; that change has not yet been through a
-  whole `make signoff` (record 21).
+  tables. Since 325ebc8 the check leaves the hash out, and its view step passed on run 24's build
+  with run 23's tables; a whole `make signoff` in a new clone has not been run with it (record 21).
 - The functional ECO stage's retry after a router access error (DRT-1231) has never run, and the
   put-back of the kept clock wires holds only while its route stays within three iterations.
 - Untouched endpoints of the ECO block move by up to 5.5 ps against release 1.1, from coupling to
