@@ -92,56 +92,6 @@ xprop:
 	$(PYTHON) scripts/xprop.py --faults --build $(BUILD)/xprop
 
 # ----------------------------------------------------------------------------
-# Release 1.2 ECO copy
-# ----------------------------------------------------------------------------
-
-ECO_BUILD   := $(BUILD)/eco
-ECO_TREE    := $(ECO_BUILD)/tree
-ECO_CONFIG  := signoff/qdec_eco.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-tree eco-bench eco-bench-fault eco-mutants eco-cases FORCE
-
-# The hash file is rewritten only when a tracked file or a patch changes content,
-# so the copy is not redone for a new time stamp alone
-$(ECO_BUILD)/sources.sha256: FORCE
-	@mkdir -p $(ECO_BUILD)
-	@{ git ls-files -z | xargs -0 sha256sum && sha256sum $(ECO_PATCHES) < /dev/null; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# Tracked files of the checkout with every patch of eco/ applied
-$(ECO_TREE)/.sources: $(ECO_BUILD)/sources.sha256
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_TREE) -i $(CURDIR)/$$patch || exit 1; \
-	done
-	cp $< $@
-
-$(ECO_BUILD)/design.json: $(ECO_TREE)/.sources eco/design.py
-	$(PYTHON) eco/design.py $(ECO_TREE) $@
-
-eco-tree: $(ECO_BUILD)/design.json
-
-eco-bench: eco-tree
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
-
-eco-mutants: eco-tree
-	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out $(BUILD)/signoff/eco_mutants
-
-# The patched conflict run must fail on the release 1.1 RTL and on an RTL patch
-# that leaves the iterations line out, and pass on the patched RTL
-eco-bench-fault: eco-tree
-	eco/bench_fault.sh $(ECO_TREE) $(ECO_BUILD)/bench_fault
-
-# eco/cases.patch from the patched model; every other case file must stay as committed
-eco-cases: eco-tree
-	eco/cases.sh $(ECO_TREE) $(ECO_BUILD)/cases eco/cases.patch
-
-include flow/eco_function.mk
-
-# ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
 
@@ -282,73 +232,26 @@ test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target test-parts
 
 test-parts: model-check lane-count lane-count-fault bench xprop mutants coverage place size early check-targets \
-            check-targets-fault scan-shift-placed layer-check-cases layout-report-fault eco-bench eco-bench-fault
+            check-targets-fault scan-shift-placed layer-check-cases layout-report-fault
 
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# ----------------------------------------------------------------------------
-# Release 1.2 ECO block
-# ----------------------------------------------------------------------------
-
-include flow/eco_stage.mk
-
-# The stage reads the routed release 1.1 block
-eco: final
-
-ECO_FINAL  := $(BUILD)/flow/results/asap7/qdec/eco/6_final
-ECO_CHECKS := $(CHECKS)/eco
-
-.PHONY: eco-xprop eco-checks eco-signoff eco-untouched
-
-# Four-state reset check of the patched RTL, with its faulted copies
-eco-xprop: eco-tree
-	$(PYTHON) $(ECO_TREE)/scripts/xprop.py --faults --build $(ECO_BUILD)/xprop
-
-# The project's layout checks on the ECO block. It keeps the chains of the base,
-# so the chain map written after the base's clock tree still applies.
-eco-checks: eco
-	$(MAKE) --no-print-directory -k FINAL=$(ECO_FINAL) CHECKS=$(ECO_CHECKS) \
-	  scan-shift layer-check layout-report check-targets-final
-
-eco-signoff: eco eco-synth
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/qdec_eco
-
-# Endpoints behind the nets that the ECO changed, and the sign-off slack of
-# every other endpoint in the base and in the ECO block
-eco-untouched:
-	mkdir -p $(ECO_CHECKS)
-	$(LAYOUT_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/eco_affected.tcl RUN_LOG_NAME_STEM=eco_affected \
-	  QDEC_AFFECTED_START=$(abspath $(FINAL).odb) QDEC_AFFECTED_ODB=$(abspath $(ECO_FINAL).odb) \
-	  QDEC_AFFECTED_OUT=$(abspath $(ECO_CHECKS))/affected.txt run
-	$(PYTHON) scripts/eco_untouched.py $(ECO_CHECKS)/affected.txt $(BUILD)/signoff/qdec $(BUILD)/signoff/qdec_eco \
-	  > $(ECO_CHECKS)/untouched.txt; status=$$?; cat $(ECO_CHECKS)/untouched.txt; exit $$status
-
-# ----------------------------------------------------------------------------
-# Full sign-off
-# ----------------------------------------------------------------------------
-
-# Rebuilds the release 1.1 block and the ECO block, then runs the sign-off
-# command on both side by side with the project's own checks, and writes the
-# hand-off views of the ECO block with the integration tables of its sign-off
-# report. Each runs even when an earlier one fails, and the target fails if any
-# did, or if the tables differ from the committed ones. The views are written
-# before their fault cases copy them, whatever -j the caller gives.
-signoff: final eco eco-synth
+# Rebuilds the block, then runs the sign-off command beside the project's own
+# checks, and writes the hand-off views with the integration tables of its
+# sign-off report. Each runs even when an earlier one fails, and the target
+# fails if any did, or if the tables differ from the committed ones. The views
+# are written before their fault cases copy them, whatever -j the caller gives.
+signoff: final
 	mkdir -p $(BUILD)/signoff $(CHECKS)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec > $(BUILD)/signoff/qdec.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report check-targets-final \
-	  eco-xprop eco-checks > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/qdec_eco || status=1; \
-	wait $$base || status=1; \
-	tail -n 60 $(BUILD)/signoff/qdec.log; \
+	  > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec || status=1; \
 	wait $$checks || status=1; \
 	tail -n 40 $(CHECKS)/own_checks.log; \
-	$(MAKE) --no-print-directory eco-untouched || status=1; \
-	$(MAKE) --no-print-directory -j1 handoff-views handoff-check-fault FINAL=$(ECO_FINAL) HANDOFF_VARIANT=eco \
-	  FIGURES_SIGNOFF=$(BUILD)/signoff/qdec_eco/report.json HANDOFF_FIGURES=$(FIGURES_DOC) || status=1; \
+	$(MAKE) --no-print-directory -j1 handoff-views handoff-check-fault HANDOFF_FIGURES=$(FIGURES_DOC) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

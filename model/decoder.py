@@ -8,6 +8,11 @@ BP is layered normalized min-sum over the schedule, strictly sequential in
 residual syndrome is not zero. The model counts BP iterations, flips,
 candidate evaluations (the seed of 192 plus every re-score burst) and the
 stop reason, and packs the correction packet as the block sends it.
+
+A schedule that addresses one bank twice in a step is a configuration error,
+and the block refuses every round decoded with it. The model answers such a
+round with the tag and status bit 6, and with every other status field and
+every correction bit zero.
 """
 
 import numpy
@@ -262,6 +267,8 @@ class Decoder:
     def decode(self, syndrome, prior, norm):
         result = Result()
         result.conflict = self.conflict
+        if self.conflict:
+            return result
         hard, residual = self.belief_propagation(syndrome, prior, norm, result)
         result.hard = hard
         result.bp_residual = residual

@@ -237,7 +237,11 @@ def short(pool, name):
 def replay(pool, name, rounds):
     """The same errors decoded with another table set."""
     jobs = [(name, item["seed"], item["weight"], PRIOR, NORM, ("lowest", "lowest")) for item in rounds]
-    return run_all(pool, jobs)
+    replayed = run_all(pool, jobs)
+    for item in replayed:
+        if item["result"].conflict:
+            item["note"] = "refused, bank conflict"
+    return replayed
 
 
 def sustained(pool, name, base, worst_count, search, weights):
@@ -506,9 +510,9 @@ File                          Format
 ``config_saturation.hex``, every other workload after its folder's ``config.hex``.
 ``read_expected.hex`` assumes that the requests follow ``config.hex`` after a core reset,
 before any syndrome round, so the register ROUNDS reads 0 and STATUS reads 0.
-The rounds of ``x_conflict`` are decoded as if the doubled bank reads were done one after
-the other, and every status word has bit 6 set. The block decodes such rounds otherwise, so the
-testbench compares only what the interface datasheet defines for a round with a bank conflict.
+The schedule of ``x_conflict`` reads one bank twice in a step, so the block refuses every round
+of it. Each answer has the tag and status bit 6 set, every other status field and every correction
+bit zero, and the testbench compares every word.
 The folder ``x_triple`` is described in its own ``README.rst``.
 """
 
