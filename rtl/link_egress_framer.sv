@@ -36,21 +36,24 @@ module link_egress_framer
   logic         out_valid;
   logic [63:0]  out_data;
 
-  // A packet leaves only once all its words are in the FIFO
-  logic [4:0] header_size;
-  logic       look;
-  logic       start;
-
-  assign header_size = (fifo_data[63:60] == PKT_RESPONSE) ? 5'd1 + {1'b0, fifo_data[3:0]} : 5'd8;
-  assign look        = state == OPEN && core_active && remaining == 5'd0 && !size_known && fifo_count != 5'd0;
-  assign start       = state == OPEN && core_active && remaining == 5'd0 && size_known && fifo_count >= size;
-
   // Output register
   logic slot_free;
   logic load;
 
   assign slot_free = ~out_valid | egress_ready;
   assign load      = slot_free & (remaining != 5'd0);
+
+  // A packet leaves only once all its words are in the FIFO. It starts only
+  // when the output register takes its first word in the next cycle, because a
+  // core reset completes a started packet and drops one that has not started.
+  logic [4:0] header_size;
+  logic       look;
+  logic       start;
+
+  assign header_size = (fifo_data[63:60] == PKT_RESPONSE) ? 5'd1 + {1'b0, fifo_data[3:0]} : 5'd8;
+  assign look        = state == OPEN && core_active && remaining == 5'd0 && !size_known && fifo_count != 5'd0;
+  assign start       = state == OPEN && core_active && remaining == 5'd0 && size_known && fifo_count >= size
+                     && slot_free;
   assign fifo_read = load;
 
   // Cleared once the core is back and the started packet has left
