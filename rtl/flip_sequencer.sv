@@ -155,6 +155,22 @@ module flip_sequencer
     return bits;
   endfunction
 
+  // Parity of up to 8 listed indices, so an index listed twice cancels
+  function automatic logic [191:0] index_parity(logic [63:0] indices, logic [7:0] valid);
+    logic [191:0] bits;
+    logic [15:0]  low;
+    bits = '0;
+    for (int j = 0; j < 8; j++) begin
+      for (int l = 0; l < 16; l++) begin
+        low[l] = (indices[8*j +: 4] == 4'(l));
+      end
+      for (int h = 0; h < 12; h++) begin
+        bits[16*h +: 16] = bits[16*h +: 16] ^ ({16{valid[j] & (indices[8*j+4 +: 4] == 4'(h))}} & low);
+      end
+    end
+    return bits;
+  endfunction
+
   function automatic logic [4:0] ones_count(logic [23:0] bits);
     logic [1:0] count2 [12];
     logic [2:0] count4 [6];
@@ -323,6 +339,7 @@ module flip_sequencer
   logic [63:0]  decode_indices;
   logic [7:0]   decode_valid;
   logic [191:0] decoded;
+  logic [191:0] flipped;
 
   always_comb begin
     if (state == FLIP) begin
@@ -338,6 +355,7 @@ module flip_sequencer
                       | (list_rest[15:8] & {8{state == FLIP_HIGH}})
                       | entry_valid;
   assign decoded      = index_set(decode_indices, decode_valid);
+  assign flipped      = index_parity(decode_indices, decode_valid);
 
   // ==========================================================================
   // Issue
@@ -508,7 +526,7 @@ module flip_sequencer
     if (load) begin
       syndrome_n <= ~(ho_residual & {CHECKS{load_kept}});
     end else begin
-      syndrome_n <= syndrome_n ^ decoded;
+      syndrome_n <= syndrome_n ^ flipped;
     end
   end
 
