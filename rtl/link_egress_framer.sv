@@ -7,6 +7,7 @@ module link_egress_framer
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        port_reset_n,
   input  logic        scan_en,
   input  logic        core_active,
 
@@ -124,6 +125,6 @@ module link_egress_framer
   end
 
   assign egress_data  = out_data;
-  assign egress_valid = out_valid & reset_n;
+  assign egress_valid = out_valid & port_reset_n;
 
 endmodule

@@ -5,6 +5,7 @@
 module link_ingress_framer (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        port_reset_n,
   input  logic        core_active,
 
   input  logic [15:0] ingress_length,
@@ -21,7 +22,7 @@ module link_ingress_framer (
   logic        ready;
 
   // A transfer is never taken at the first edge of a link reset
-  assign ingress_ready = ready & reset_n;
+  assign ingress_ready = ready & port_reset_n;
 
   logic accept;
   logic at_header;

@@ -11,6 +11,7 @@ module link_unit
   input  logic         core_reset_n,
   input  logic         link_clk,
   input  logic         link_reset_n,
+  input  logic         link_port_reset_n,
   input  logic         scan_en,
 
   input  logic [63:0]  ingress_data,
@@ -96,6 +97,7 @@ module link_unit
   link_ingress_framer u_ingress_framer (
     .clk            (link_clk),
     .reset_n        (link_reset_n),
+    .port_reset_n   (link_port_reset_n),
     .core_active    (core_active),
     .ingress_length (ingress_data[15:0]),
     .ingress_valid  (ingress_valid),
@@ -276,6 +278,7 @@ module link_unit
   link_egress_framer u_egress_framer (
     .clk          (link_clk),
     .reset_n      (link_reset_n),
+    .port_reset_n (link_port_reset_n),
     .scan_en      (scan_en),
     .core_active  (core_active),
     .fifo_data    (egress_word_out),

@@ -36,19 +36,24 @@ module qdec
   // Reset synchronizers
   logic core_reset_n;
   logic link_reset_n;
+  logic link_port_reset_n;
 
   reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .reset_n   (core_reset_n)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (core_reset_n),
+    .port_reset_n ()
   );
 
-  reset_sync u_link_reset (
-    .clk       (link_clk),
-    .rst_n     (link_rst_n),
-    .test_mode (test_mode),
-    .reset_n   (link_reset_n)
+  reset_sync #(
+    .PORT_GATE (1'b1)
+  ) u_link_reset (
+    .clk          (link_clk),
+    .rst_n        (link_rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (link_reset_n),
+    .port_reset_n (link_port_reset_n)
   );
 
   // Chains are stitched after synthesis
@@ -109,39 +114,40 @@ module qdec
   logic [399:0] res_correction;
 
   link_unit u_link (
-    .core_clk       (core_clk),
-    .core_reset_n   (core_reset_n),
-    .link_clk       (link_clk),
-    .link_reset_n   (link_reset_n),
-    .scan_en        (scan_en),
-    .ingress_data   (ingress_data),
-    .ingress_valid  (ingress_valid),
-    .ingress_ready  (ingress_ready),
-    .egress_data    (egress_data),
-    .egress_valid   (egress_valid),
-    .egress_ready   (egress_ready),
-    .round_valid    (round_valid),
-    .round_ready    (round_ready),
-    .round_syndrome (round_syndrome),
-    .round_tag      (round_tag),
-    .round_error    (round_error),
-    .prior          (prior),
-    .norm           (norm),
-    .cfg_valid      (cfg_valid),
-    .cfg_write      (cfg_write),
-    .cfg_table      (cfg_table),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .bp_cfg_done    (bp_cfg_done),
-    .bp_cfg_rdata   (bp_cfg_rdata),
-    .ssf_cfg_done   (ssf_cfg_done),
-    .ssf_cfg_rdata  (ssf_cfg_rdata),
-    .stages_idle    (bp_idle & ho_empty & ssf_idle),
-    .flush          (flush),
-    .res_valid      (res_valid),
-    .res_ready      (res_ready),
-    .res_status     (res_status),
-    .res_correction (res_correction)
+    .core_clk          (core_clk),
+    .core_reset_n      (core_reset_n),
+    .link_clk          (link_clk),
+    .link_reset_n      (link_reset_n),
+    .link_port_reset_n (link_port_reset_n),
+    .scan_en           (scan_en),
+    .ingress_data      (ingress_data),
+    .ingress_valid     (ingress_valid),
+    .ingress_ready     (ingress_ready),
+    .egress_data       (egress_data),
+    .egress_valid      (egress_valid),
+    .egress_ready      (egress_ready),
+    .round_valid       (round_valid),
+    .round_ready       (round_ready),
+    .round_syndrome    (round_syndrome),
+    .round_tag         (round_tag),
+    .round_error       (round_error),
+    .prior             (prior),
+    .norm              (norm),
+    .cfg_valid         (cfg_valid),
+    .cfg_write         (cfg_write),
+    .cfg_table         (cfg_table),
+    .cfg_addr          (cfg_addr),
+    .cfg_wdata         (cfg_wdata),
+    .bp_cfg_done       (bp_cfg_done),
+    .bp_cfg_rdata      (bp_cfg_rdata),
+    .ssf_cfg_done      (ssf_cfg_done),
+    .ssf_cfg_rdata     (ssf_cfg_rdata),
+    .stages_idle       (bp_idle & ho_empty & ssf_idle),
+    .flush             (flush),
+    .res_valid         (res_valid),
+    .res_ready         (res_ready),
+    .res_status        (res_status),
+    .res_correction    (res_correction)
   );
 
   bp_stage #(

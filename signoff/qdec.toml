@@ -98,7 +98,7 @@ reason = "Gray-coded FIFO pointers, one bit changes per transfer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.second_stage", "u_link_reset.second_stage", "u_link.u_egress_framer.egress_open"]
+from   = ["u_core_reset.u_sync.q", "u_link_reset.u_sync.q", "u_link.u_egress_framer.egress_open"]
 reason = "reset state of each domain and the end of an egress flush, held levels"
 
 [[crossing]]
@@ -110,7 +110,7 @@ reason = "FIFO words are read only behind the synchronized write pointer, which 
 scheme = "reset"
 from   = ["core_rst_n", "link_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through each domain's reset synchronizer"
+reason = "asynchronous reset pins, asserted and released through each domain's two-stage reset synchronizer; the link reset also clears the stream handshake gate at once"
 
 [[crossing]]
 scheme = "other"

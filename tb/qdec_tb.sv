@@ -110,6 +110,7 @@ module qdec_tb;
   bit     port_checks_on                = 1'b0;
   bit     link_reset_since_sample       = 1'b0;
   real    core_reset_fall               = -1.0e9;
+  longint core_rises_after_core_fall    = 1000;
   longint link_rises_after_core_fall    = 0;
   longint link_rises_after_link_release = 1000;
   longint core_rises_after_release      = 1000;
@@ -193,6 +194,11 @@ module qdec_tb;
       if (core_clk) begin
         core_cycle++;
         core_rises_after_release++;
+        core_rises_after_core_fall++;
+        // the core reset takes effect at the second core edge after the pin falls
+        if (core_rises_after_core_fall == 2) begin
+          link_rises_after_core_fall = 0;
+        end
       end
     end
   endtask
@@ -554,7 +560,7 @@ module qdec_tb;
       return;
     end
     link_held = !link_rst_n || (!test_mode && link_rises_after_link_release < 2);
-    core_held = (!core_rst_n && link_rises_after_core_fall >= 3) ||
+    core_held = (!core_rst_n && core_rises_after_core_fall >= 2 && link_rises_after_core_fall >= 3) ||
                 (core_rst_n && !test_mode && core_rises_after_release < 2);
     if (link_held && ingress_ready) begin
       fail("ingress_ready high while the link reset is applied");
@@ -666,6 +672,7 @@ module qdec_tb;
       expect_make_optional();
       core_rst_n                 = 1'b0;
       core_reset_fall            = $realtime;
+      core_rises_after_core_fall = 0;
       link_rises_after_core_fall = 0;
       core_resets++;
       reset_epoch++;
@@ -2017,6 +2024,7 @@ module qdec_tb;
     wait_clear_of_edges(0.0);
     core_rst_n                 = 1'b0;
     link_rst_n                 = 1'b0;
+    core_rises_after_core_fall = 0;
     link_rises_after_core_fall = 0;
     #(RESET_MIN_NS + 8.0);
     port_checks_on = 1'b1;

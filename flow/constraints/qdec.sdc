@@ -109,8 +109,10 @@ if {$::qdec_mode eq "flow"} {
 # Resets
 # ----------------------------------------------------------------------------
 
-# The raw resets are asynchronous and assert the reset synchronizers directly.
-# Their arrival is bounded by one core period, and hold does not apply.
+# The raw resets enter two-stage synchronizers, and the link reset also clears the
+# two flops that gate the stream handshakes at once. Their arrival is bounded by
+# one core period, and hold does not apply. The synchronized resets are ordinary
+# timed paths.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 
