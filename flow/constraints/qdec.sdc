@@ -120,17 +120,21 @@ set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 # Crossings between core_clk and link_clk
 # ----------------------------------------------------------------------------
 
-# Gray pointers enter two-stage synchronizers, so they need only a bounded skew
-# across the bits, one core period. Hold does not apply across the clocks.
-foreach {fifo writer reader} {
-  u_link.u_ingress_fifo link_clk core_clk
-  u_link.u_egress_fifo  core_clk link_clk
+# Gray pointers enter two-stage synchronizers. Two successive changes of a
+# pointer leave their launching clock one period apart, and they must arrive
+# more than a capture window apart, so that a synchronizer sees at most one bit
+# in transition. Each bit's delay is therefore bounded well below the launching
+# clock's period: 588 ps (half a core period) from core_clk, 1176 ps from
+# link_clk. Hold does not apply across the clocks.
+foreach {fifo writer write_bound reader read_bound} {
+  u_link.u_ingress_fifo link_clk 1176 core_clk 588
+  u_link.u_egress_fifo  core_clk 588  link_clk 1176
 } {
   set write_sync [matched [get_pins $fifo.gen_write_sync*.u_sync.first_stage*/D] "$fifo write synchronizers"]
   set read_sync  [matched [get_pins $fifo.gen_read_sync*.u_sync.first_stage*/D] "$fifo read synchronizers"]
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks $writer] -to $write_sync
+  set_max_delay $write_bound -ignore_clock_latency -from [get_clocks $writer] -to $write_sync
   set_false_path -hold -from [get_clocks $writer] -to $write_sync
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks $reader] -to $read_sync
+  set_max_delay $read_bound -ignore_clock_latency -from [get_clocks $reader] -to $read_sync
   set_false_path -hold -from [get_clocks $reader] -to $read_sync
 }
 
