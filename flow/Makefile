@@ -23,7 +23,6 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          WORK_HOME=$(BUILD) \
          QDEC_BUILD=$(BUILD) \
          SDC_FILE=$(SDC) \
-         NUM_CORES=8 \
          DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all platform synth floorplan place cts grt route eco final picture clean FORCE

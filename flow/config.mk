@@ -27,7 +27,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(QDEC_MACROS),$(PLATFORM_DIR)/lib/NLDM
 # The register file ships no layout, so its GDS cell stays empty
 export GDS_ALLOW_EMPTY = fake.*
 
-export NUM_CORES = 8
+# Results repeat at a fixed thread count only, so the count is a setting of
+# every stage. Twelve leave three cores of the build machine to the checks.
+export NUM_CORES = 12
 
 # ----------------------------------------------------------------------------
 # Corners and cells
