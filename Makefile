@@ -16,7 +16,7 @@ FINAL     := $(RESULTS)/6_final
 FAULT_DIR := $(BUILD)/flow/check_targets
 CHECKS    := $(BUILD)/checks
 
-.PHONY: all test test-parts cases model-check schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
+.PHONY: all test test-parts cases model-check reset-arrival schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
         scan-shift scan-shift-placed hold-step hold-classes \
         size early check-targets check-targets-fault check-targets-final picture signoff clean
@@ -90,6 +90,11 @@ lane-count-fault:
 # Four-state reset check in Icarus, on the RTL and on two faulted copies
 xprop:
 	$(PYTHON) scripts/xprop.py --faults --build $(BUILD)/xprop
+
+# Egress half with the core reset arriving late at part of its registers, in
+# Icarus, on the RTL and on a copy whose reset asserts straight from the pin
+reset-arrival:
+	$(PYTHON) scripts/reset_arrival.py --faults --build $(BUILD)/reset_arrival
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -231,7 +236,7 @@ TEST_JOBS ?= 6
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target test-parts
 
-test-parts: model-check lane-count lane-count-fault bench xprop mutants coverage place size early check-targets \
+test-parts: model-check lane-count lane-count-fault bench xprop reset-arrival mutants coverage place size early check-targets \
             check-targets-fault scan-shift-placed layer-check-cases layout-report-fault
 
 # ----------------------------------------------------------------------------
@@ -246,7 +251,7 @@ test-parts: model-check lane-count lane-count-fault bench xprop mutants coverage
 signoff: final
 	mkdir -p $(BUILD)/signoff $(CHECKS)
 	status=0; \
-	$(MAKE) --no-print-directory -k xprop scan-shift layer-check layout-report check-targets-final \
+	$(MAKE) --no-print-directory -k xprop reset-arrival scan-shift layer-check layout-report check-targets-final \
 	  > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec || status=1; \
 	wait $$checks || status=1; \
@@ -261,4 +266,4 @@ signoff: final
 include flow/handoff.mk
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/checks $(BUILD)/xprop $(BUILD)/handoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/checks $(BUILD)/xprop $(BUILD)/reset_arrival $(BUILD)/handoff
