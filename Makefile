@@ -16,7 +16,7 @@ FINAL     := $(RESULTS)/6_final
 FAULT_DIR := $(BUILD)/flow/check_targets
 CHECKS    := $(BUILD)/checks
 
-.PHONY: all test test-parts cases model-check reset-arrival schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
+.PHONY: all test test-parts cases model-check reset-arrival decode-rates schedules lane-count lane-count-fault cell-account integration-figures bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
         scan-shift scan-shift-placed hold-step hold-classes \
         size early check-targets check-targets-fault check-targets-final picture signoff clean
@@ -37,6 +37,10 @@ model-check:
 # Schedule builder for every lane count from 3 to 6, outside CI
 schedules:
 	$(PYTHON) model/schedule.py
+
+# Decoding rate of the reference model on random weight-8 errors, outside CI
+decode-rates:
+	$(PYTHON) model/rates.py --trials 3000 --weight 8 --seed 1
 
 # ----------------------------------------------------------------------------
 # Bench on RTL

@@ -158,8 +158,9 @@ that carries the same tag.
 
 A table write has type 2, the table, the address of the first entry and the length in data words.
 The packet holds length / n whole entries, where n is the table's words per entry, and entry e is
-written at address + e. Data word 0 of an entry holds bits 63:0, word 1 holds bits 127:64, and so
-on. A write packet has no answer.
+written at address + e. Entry addresses do not wrap, so an entry at address + e of 2^16 or more is
+out of range. Data word 0 of an entry holds bits 63:0, word 1 holds bits 127:64, and so on. A write
+packet has no answer.
 
 3.4 Table read and response
 ---------------------------
@@ -327,7 +328,8 @@ always read them as zero.
    * - 0
      - step t
      - bits [63l + 9j + 8 : 63l + 9j] hold the storage address of slot j (j = 0 to 6) of lane l
-       (l = 0 to 3). Bits [255:252] are unused.
+       (l = 0 to 3). Bits [255:252] are unused. Entries 12 to 15 of banks 16 to 27 hold no qubit. A
+       slot on such an entry reads a posterior of 0, and its write is dropped.
    * - 1
      - generator g
      - bits [8j + 7 : 8j] hold the check index chk_j of slot j (j = 0 to 15). A value of 192 or more
@@ -407,8 +409,10 @@ read as zero and ignore writes.
      - 0
      - read as zero, writes ignored
 
-ROUNDS counts the syndrome rounds accepted since the last core reset and wraps at 2^32. The STATUS
-bits are sticky and are set by the events in the following table.
+ROUNDS counts every syndrome round of length 3 since the last core reset, including rounds answered
+with bit 6 or bit 7 of the status word (section 3.5), and wraps at 2^32. A round that a link reset
+drops may or may not be counted. The STATUS bits are sticky and are set by the events in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +428,8 @@ bits are sticky and are set by the events in the following table.
    * - 2
      - an entry address at or above the table's depth, in a write or a read
    * - 3
-     - a table write cut by a link reset
+     - a table write cut by a link reset. A write that has written some but not all of its entries
+       always counts as cut, and one that has written none may or may not count.
 
 
 6 Ordering and outcomes
@@ -453,7 +458,8 @@ table gives the outcome wherever requests can meet on one address or resource.
    * - PRIOR, NORM or TABLES_VALID written while a round runs
      - the write waits for idle and applies to the rounds that arrive after it.
    * - STATUS or ROUNDS read
-     - waits for idle, then reports every packet that arrived before the read.
+     - waits for idle, then reports every packet that arrived before the read. The STATUS value read
+       includes bit 1 of the read's own bad length, but not bit 2 of its own out-of-range entries.
    * - STATUS write
      - clears every bit. An error flagged in the same cycle is kept, and errors of later packets set
        the bits again.
@@ -499,7 +505,8 @@ field gives as the packet, and the next word is read as a header.
 ---------------------------------
 
 Each domain has its own reset, and either can be asserted alone or with the other. The following
-table gives what a reset of each domain does. When both are asserted, both columns apply.
+table gives what a reset of each domain does. When both are asserted, both columns apply, except
+that STATUS is cleared and a packet in progress on either stream is cut as for a link reset.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +516,7 @@ table gives what a reset of each domain does. When both are asserted, both colum
      - Core reset
      - Link reset
    * - tables in the macros
-     - kept
+     - kept, except the entries that a cut write did not reach
      - kept, except the entries that a cut write did not reach
    * - TABLES_VALID
      - cleared
@@ -535,7 +542,7 @@ table gives what a reset of each domain does. When both are asserted, both colum
    * - egress packets not yet started
      - dropped
      - dropped
-   * - egress packet in progress
+   * - egress packet in progress (once its first word has been offered at the port)
      - completed
      - cut, ``egress_valid`` falls at once
    * - configuration access in progress
@@ -549,9 +556,10 @@ table gives what a reset of each domain does. When both are asserted, both colum
      - low at once, until the link reset is released
 
 Since a link reset drops every round in flight, the first answer after it belongs to the first
-syndrome round sent after it. After a core reset the host sets TABLES_VALID again. The tables need
-no reload, because the macros keep their content. Until then every round is answered with status
-bit 7.
+syndrome round sent after it. After a core reset the host writes PRIOR and NORM, writes again any
+table whose write was not yet done when the core reset came, and then sets TABLES_VALID. A write is
+done once the answer to a later request has left the block. Until TABLES_VALID is set, every round
+is answered with status bit 7.
 
 7.2 Packets that a reset meets
 ------------------------------
@@ -576,16 +584,22 @@ register and SSF.
 No port takes a transfer while the logic behind it is in reset. ``ingress_ready`` is low from the
 fall of ``link_rst_n`` until the link domain's synchronized reset releases on the second rising edge
 of ``link_clk`` after ``link_rst_n`` rises. It is also low while the link side sees the core in
-reset, which lasts until the core's synchronized reset has released (two ``core_clk`` edges after
-``core_rst_n`` rises) and passed the two-stage synchronizer into the link domain. A word offered
-with ``ingress_valid`` high earlier is taken at the first rising edge at which ``ingress_ready`` is
-high. After a link reset, ``egress_valid`` stays low until a whole new packet is in the egress FIFO.
+reset. That starts at the third rising edge of ``link_clk`` after the second rising edge of
+``core_clk`` that follows the fall of ``core_rst_n``, because the core reset passes its own
+two-stage synchronizer, the two-stage synchronizer into the link domain and the ingress framer's
+ready register. It lasts until the core's synchronized reset has released (two ``core_clk`` edges
+after ``core_rst_n`` rises) and passed the two-stage synchronizer into the link domain. A word
+offered with ``ingress_valid`` high earlier is taken at the first rising edge at which
+``ingress_ready`` is high. After a link reset, ``egress_valid`` stays low until a whole new packet
+is in the egress FIFO.
 
 7.4 Minimum reset length
 ------------------------
 
 Each reset must be held low for at least 32 ns (16 ``link_clk`` cycles), alone or together with the
-other, with both clocks running. The resets may overlap in any way and be released in either order.
-The length covers the crossing of each reset's state into the other domain and the action there.
-It does not include the completion of an egress packet. The derivation is in the qdec decoder block
-specification, section 9.4.
+other. Either clock may run below its rated frequency, in any ratio to the other, and each reset is
+then held for the longest of 32 ns, 16 ``link_clk`` cycles and 27 ``core_clk`` cycles. The clocks
+must not stop, in reset or out of it. The resets may overlap in any way and be released in either
+order. The length covers the crossing of each reset's state into the other domain and the action
+there. It does not include the completion of an egress packet. The derivation is in the qdec decoder
+block specification, section 9.4.

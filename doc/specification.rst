@@ -132,9 +132,12 @@ R are 6-bit two's complement values in [-31, +31]. The sign function is sgn(x) =
 otherwise, so zero counts as positive, and sat7(x) clamps x to [-63, +63]. Two control registers set
 the decoder: PRIOR (6 bits, the prior magnitude) and NORM (4 bits, the normalization factor
 NORM/16). Their reset values are 20 and 12. With these values the 7-bit posteriors saturate and the
-messages outweigh the prior, and the reference model decodes a random error of weight 8 without a
-logical error in only 33% of the trials. With PRIOR = 8 and NORM = 10 it does so in 85%, so the
-host writes these values before it sets TABLES_VALID, as the test configurations do.
+messages outweigh the prior. On 3,000 uniformly random errors of weight 8 per Pauli type, with the
+shipped tables and schedules, the reference model decodes 28.2% (type X) and 27.4% (type Z) without
+a logical error at these values, and 84.4% and 85.3% with PRIOR = 8 and NORM = 10
+(``make decode-rates``, seed 1). At both settings every failure ends with a nonzero residual
+syndrome. The host therefore writes PRIOR = 8 and NORM = 10 before it sets TABLES_VALID, as the test
+configurations do.
 
 3.2 Belief propagation
 ----------------------
@@ -838,7 +841,7 @@ following table. Hold uncertainty is 8 ps for both clocks in both modes.
      - 2.0 ns, setup uncertainty 60 ps
      - 10 ns
    * - ``core_rst_n``, ``link_rst_n``
-     - active low, asynchronous assertion, synchronized in own domain
+     - active low, asynchronous to both clocks, synchronized in own domain
      - pulses of at least 32 ns
      - held high
    * - ``test_mode``
@@ -856,14 +859,26 @@ macros and flip-flops see the same insertion delay.
 9.2 Resets
 ----------
 
-Each reset input drives a ``reset_sync`` in its own domain. Its two flip-flops assert the domain's
-reset at once and release it on the second rising clock edge after the input rises. They are the
-only flip-flops with an asynchronous reset and are not on a scan chain. In test mode the
-synchronizer is bypassed and the reset comes from the pin. Every other flip-flop resets
-synchronously from its domain's synchronized reset, because the ASAP7 scan flip-flops have no reset
-pin. The FIFO storage words, the posterior words, the data bits of the posterior store's pipeline
-(section 7.3) and the hand-off payload are not reset. Both clocks must run while either reset is
-asserted.
+Each reset input drives a ``reset_sync`` in its own domain. Its two-stage synchronizer, a
+``sync_cell`` with no reset of its own, asserts the domain's synchronized reset on the second rising
+edge of the domain's clock after the input falls and releases it on the second rising edge after the
+input rises. Its flip-flops are ordinary scan flip-flops and are kept in pairs on the chains like
+every synchronizer. The synchronized reset is an ordinary timed path of one period from that
+flip-flop to every flip-flop of the domain, so all registers of a domain enter and leave reset at
+the same edge. The reset is asserted on a clock edge as well, because a reset asserted
+asynchronously into registers that take it synchronously can meet a clock edge within the spread of
+its arrivals and reset only some of them, and storage that a core reset keeps would then hold what
+that mixed cycle writes.
+
+Only the link domain's ``reset_sync`` also has two flip-flops with an asynchronous reset. They gate
+``ingress_ready`` and ``egress_valid``, so that both fall at once on a link reset (qdec interface
+datasheet, section 7.1), and release them on the second rising edge of ``link_clk`` after
+``link_rst_n`` rises. They are the only flip-flops with an asynchronous reset and are not on a scan
+chain, and the core domain has none. In test mode both synchronizers are bypassed and the reset
+comes from the pin. Every other flip-flop that is reset takes its domain's synchronized reset
+synchronously, because the ASAP7 scan flip-flops have no reset pin. The FIFO storage words, the
+posterior words, the data bits of the posterior store's pipeline (section 7.3) and the hand-off
+payload are not reset. Both clocks must run at all times.
 
 The reset values that this specification relies on are given in the following table.
 
@@ -892,7 +907,9 @@ packer to idle. What a reset of each domain clears and keeps at the ports is spe
 -------------
 
 Only the signals in the following table cross between the clocks. Every crossing is bounded by
-``set_max_delay -ignore_clock_latency`` of one core period (1,176 ps) with ``set_false_path -hold``.
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The bound is 588 ps (half a
+core period) for the Gray pointer bits that ``core_clk`` launches, which are the ingress FIFO read
+pointer and the egress FIFO write pointer, and 1,176 ps for every other crossing.
 
 .. list-table::
    :header-rows: 1
@@ -927,14 +944,19 @@ Only the signals in the following table cross between the clocks. Every crossing
      - ``sync_cell``, 2 flip-flops
    * - ``core_rst_n``, ``link_rst_n``
      - pin to own domain
-     - ``reset_sync``
+     - ``sync_cell`` of ``reset_sync``, 2 flip-flops, and for ``link_rst_n`` the asynchronous clear
+       of the port gate
 
 One core period is enough for a storage word. The reader uses a word only after the write pointer
 that covers it has passed two synchronizer flip-flops, which is at least one full period of the
-reading clock after the word was launched, and the word arrives within 1,176 ps of its launch. The
-same bound keeps the bits of a Gray pointer within one core period of each other. That is no longer
-than the time between two changes of a pointer (one period of its own clock, 1.176 ns or 2.0 ns),
-so a synchronizer sees at most one bit in transition.
+reading clock after the word was launched, and the word arrives within 1,176 ps of its launch.
+
+Two successive changes of a Gray pointer leave the launching flip-flops one period of the launching
+clock apart (1,176 ps or 2,000 ps). Each bit's delay lies between near zero, since hold is not
+timed, and the bound B, so the two changes can reach a synchronizer as little as the period less B
+apart. With B no larger than the period less the capture window and the skew between the launching
+flip-flops, a synchronizer therefore captures at most one bit in transition. The bound of 588 ps
+from ``core_clk`` leaves 588 ps, and the bound of 1,176 ps from ``link_clk`` leaves 824 ps.
 A hold check between unrelated clocks has no meaning, so it is removed. Clock groups and full false
 paths are not used, because they would drop the maximum-delay bound as well.
 
@@ -942,8 +964,11 @@ paths are not used, because they would drop the maximum-delay bound as well.
 ------------------------
 
 A reset must last until the other domain has seen it and acted on it. The chains in the following
-table set the length. Each counts the crossing bound, up to one clock period until the first
-synchronizer flip-flop captures, one more period for the second, and one period for the action.
+table set the length. Each counts the bound of the pin into its ``reset_sync`` and two periods of
+its own clock until the domain's synchronized reset is asserted. It then counts the crossing bound,
+up to one period of the other clock until the first synchronizer flip-flop captures, one more period
+for the second, and one period for the action. A row back at the origin adds the bound of its
+crossing.
 
 .. list-table::
    :header-rows: 1
@@ -954,24 +979,24 @@ synchronizer flip-flop captures, one more period for the second, and one period 
      - Worst case
    * - core reset seen by the link side, which clears the ingress write pointer, holds
        ``ingress_ready`` low and closes ``egress_open``
-     - 1.176 + 3 x 2.0 ns
-     - 7.18 ns
+     - 1.176 + 2 x 1.176 + 1.176 + 3 x 2.0 ns
+     - 10.70 ns
    * - cleared ingress write pointer back at the core side before it leaves reset
-     - 7.18 + 1.176 ns
-     - 8.35 ns
+     - 10.70 + 1.176 ns
+     - 11.88 ns
    * - link reset seen by the core side, which clears the ingress read pointer, parser, egress write
        pointer and packer and flushes BP, hand-off and SSF
-     - 1.176 + 3 x 1.176 ns
-     - 4.70 ns
+     - 1.176 + 2 x 2.0 + 1.176 + 3 x 1.176 ns
+     - 9.88 ns
    * - cleared egress write pointer back at the link side
-     - 4.70 + 1.176 ns
-     - 5.88 ns
+     - 9.88 + 0.588 ns
+     - 10.47 ns
    * - own domain, synchronous reset of every flip-flop
-     - at least 2 own edges held by ``reset_sync``
+     - held as long as the pin, two own edges later
      - none
 
-The longest chain is 8.35 ns, about 4.2 link cycles. The minimum length of each reset, alone or
-together with the other, is specified as 32 ns (16 link cycles, 27 core cycles), almost four times
+The longest chain is 11.88 ns, about 5.9 link cycles. The minimum length of each reset, alone or
+together with the other, is specified as 32 ns (16 link cycles, 27 core cycles), about 2.7 times
 that chain. The completion of an egress packet that a core reset meets is not part of the length.
 The link side finishes the packet on its own. The core side writes into the egress FIFO only while
 it sees ``egress_open``, which the link side raises once it has finished a started packet, cleared
@@ -1137,15 +1162,15 @@ and 10 ps for the derate on the clock paths after common-path removal.
      - 2,000 - 60 - 800 - 70 = 1,070
      - about 1,020 ps
    * - crossings and reset inputs
-     - ``set_max_delay`` 1,176, no hold check
+     - ``set_max_delay`` 588 or 1,176, no hold check
      - section 9.3
 
 The RTL is pipelined for about 1.0 ns of logic per core cycle, which is 25 to 30 gate levels. Paths
 out of a macro have about 160 ps less. The link ports are registered at the boundary, and only
-``ingress_ready`` and ``egress_valid`` pass one gate that ANDs them with the link domain's reset.
-Port delays count from the mean clock arrival at the block's registers. The macro inputs need 50 ps
-of hold at every corner, which the hold buffers in front of the pin edges provide. No timing
-exception other than those of section 9.3 is planned.
+``ingress_ready`` and ``egress_valid`` pass one gate that ANDs them with the link reset's port gate
+(section 9.2). Port delays count from the mean clock arrival at the block's registers. The macro
+inputs need 50 ps of hold at every corner, which the hold buffers in front of the pin edges provide.
+No timing exception other than those of section 9.3 is planned.
 
 
 13 Test
