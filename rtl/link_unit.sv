@@ -66,10 +66,13 @@ module link_unit
     .q       (core_active)
   );
 
+  // The link reset's port gate falls at once, so the core side flushes before
+  // it can see a FIFO pointer step that the link side makes while its own
+  // synchronized reset is still on its way
   sync_cell u_link_state_sync (
     .clk     (core_clk),
     .reset_n (core_reset_n),
-    .d       (link_reset_n),
+    .d       (link_port_reset_n),
     .q       (link_active)
   );
 

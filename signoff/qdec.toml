@@ -98,7 +98,7 @@ reason = "Gray-coded FIFO pointers, one bit changes per transfer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.u_sync.q", "u_link_reset.u_sync.q", "u_link.u_egress_framer.egress_open"]
+from   = ["u_core_reset.u_sync.q", "u_link_reset.g_port_gate.second_stage", "u_link.u_egress_framer.egress_open"]
 reason = "reset state of each domain and the end of an egress flush, held levels"
 
 [[crossing]]

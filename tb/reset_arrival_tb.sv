@@ -114,7 +114,7 @@ module reset_arrival_tb;
   sync_cell u_link_state_sync (
     .clk     (core_clk),
     .reset_n (late_core_reset_n),
-    .d       (link_reset_n),
+    .d       (link_port_reset_n),
     .q       (link_active)
   );
 
