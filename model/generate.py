@@ -32,6 +32,10 @@ SATURATION_PRIOR = 63
 SATURATION_NORM = 15
 TRIPLE_NORM = 0
 TRIPLE_ROUND_SIZE = 7
+TWICE_NORM = 0
+TWICE_GENERATOR = 147
+TWICE_COPIES = ((11, 15), (3, 12))
+TWICE_QUBITS = (147, 35)
 BLOCK_ID = 0x5144454300010004
 ENTRIES_PER_PACKET = 16
 RESPONSE_WORDS = 8
@@ -145,7 +149,7 @@ class Setup:
 
     def __init__(self, name):
         matrix = product.check_matrix()
-        pauli = "z" if name == "z" else "x"
+        pauli = "z" if name in ("z", "z_twice") else "x"
         self.tables = product.Tables(matrix, pauli)
         schedule = layers.shipped(self.tables)
         self.plan = []
@@ -159,6 +163,8 @@ class Setup:
             for round_plan in self.plan:
                 for generator, target, source in round_plan:
                     move_triple(self.tables, generator, source, target)
+        if name == "z_twice":
+            repeat_checks(self.tables)
         self.decoder = model.Decoder(self.tables, schedule)
 
 
@@ -419,6 +425,46 @@ def triples(name):
 
 
 # ============================================================================
+# Checks listed twice
+# ============================================================================
+
+def repeat_checks(tables):
+    """Empty slots of one generator that repeat the check index and mask of a used slot."""
+    checks = tables.check_list[TWICE_GENERATOR]
+    masks = tables.masks[TWICE_GENERATOR]
+    for source, copy in TWICE_COPIES:
+        if checks[source] >= product.CHECKS or checks[copy] < product.CHECKS:
+            raise RuntimeError("z_twice: slot %d is not used or slot %d is not empty" % (source, copy))
+        checks[copy] = checks[source]
+        masks[copy] = masks[source]
+
+
+def singles(name):
+    """One round per chosen qubit, each the syndrome of a single error on it.
+
+    The changed generator must win the only flip, and the check that it lists twice must stay in
+    sigma, so that the round ends with NO_KEY and a residual weight of 1.
+    """
+    setup = Setup.get(name)
+    rounds = []
+    for qubit in TWICE_QUBITS:
+        error = [0] * product.QUBITS
+        error[qubit] = 1
+        syndrome = setup.tables.syndrome(error)
+        result = setup.decoder.decode(syndrome, PRIOR, TWICE_NORM)
+        winners = [winner[0] for winner in result.winners]
+        if winners != [TWICE_GENERATOR] or result.stop != model.STOP_NO_KEY or result.residual_weight != 1:
+            raise RuntimeError("z_twice qubit %d: generator %d does not keep its repeated check" % (qubit, TWICE_GENERATOR))
+        rounds.append({
+            "weight": 1,
+            "syndrome": syndrome,
+            "result": result,
+            "note": "qubit %d, generator %d" % (qubit, TWICE_GENERATOR),
+        })
+    return rounds
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -481,6 +527,7 @@ Folder         Contents
 ``x_spacing``  type X tables, schedule with sharing checks 3 steps apart
 ``x_conflict`` type X tables, schedule in which two steps each read one bank twice
 ``x_triple``   type X tables with the qubit slots of 35 generators moved, NORM {triple_norm}
+``z_twice``    type Z tables, generator {twice_generator} lists two checks twice, NORM {twice_norm}
 =============  ================================================================
 
 Files
@@ -514,6 +561,16 @@ The schedule of ``x_conflict`` reads one bank twice in a step, so the block refu
 of it. Each answer has the tag and status bit 6 set, every other status field and every correction
 bit zero, and the testbench compares every word.
 The folder ``x_triple`` is described in its own ``README.rst``.
+
+In ``z_twice`` generator {twice_generator} repeats the check index and mask of its slot {first_source} in its
+empty slot {first_copy}, and those of slot {second_source} in slot {second_copy}. Check {first_check} is then listed twice within
+slots 8 to 15, and check {second_check} once in slots 0 to 7 and once in slots 8 to 15. Every slot of
+the winner whose mask meets the flipped subset with odd parity flips its check (qdec decoder
+block specification, section 3.4, step 2), so a check listed twice is flipped twice and keeps
+its value. The workload ``single`` holds a single error on qubit {first_qubit} and one on qubit {second_qubit}. In
+each round generator {twice_generator} wins the only flip, and the repeated check stays in sigma, so the
+round ends with NO_KEY and residual weight 1. The case generator stops if the reference model
+gives another result.
 """
 
 
@@ -557,12 +614,19 @@ def main():
     parser.add_argument("--workers", type=int, default=WORKERS)
     arguments = parser.parse_args()
     root = os.path.normpath(arguments.out)
-    for name in ("x", "z", "x_spacing", "x_conflict", "x_triple"):
+    for name in ("x", "z", "x_spacing", "x_conflict", "x_triple", "z_twice"):
         os.makedirs(os.path.join(root, name), exist_ok=True)
 
+    twice_checks = Setup.get("z_twice").tables.check_list[TWICE_GENERATOR]
+    (first_source, first_copy), (second_source, second_copy) = TWICE_COPIES
     with open(os.path.join(root, "README.rst"), "w") as handle:
         handle.write(README.format(prior=PRIOR, norm=NORM, saturation_prior=SATURATION_PRIOR,
-                                   saturation_norm=SATURATION_NORM, triple_norm=TRIPLE_NORM))
+                                   saturation_norm=SATURATION_NORM, triple_norm=TRIPLE_NORM,
+                                   twice_generator=TWICE_GENERATOR, twice_norm=TWICE_NORM,
+                                   first_source=first_source, first_copy=first_copy,
+                                   second_source=second_source, second_copy=second_copy,
+                                   first_check=twice_checks[first_copy], second_check=twice_checks[second_copy],
+                                   first_qubit=TWICE_QUBITS[0], second_qubit=TWICE_QUBITS[1]))
 
     # configuration and read-back
     for name in ("x", "z", "x_spacing", "x_conflict"):
@@ -583,6 +647,12 @@ def main():
     summary = {"x_triple/triple": write_workload(folder, "triple", triples("x_triple"), flips=True)}
     with open(os.path.join(folder, "README.rst"), "w") as handle:
         handle.write(TRIPLE_README.format(prior=PRIOR, norm=TRIPLE_NORM, rounds=len(setup.plan)))
+
+    # checks listed twice
+    setup = Setup.get("z_twice")
+    folder = os.path.join(root, "z_twice")
+    write_hex(os.path.join(folder, "config.hex"), config_packets(setup.tables, setup.schedule, 4, PRIOR, TWICE_NORM))
+    summary["z_twice/single"] = write_workload(folder, "single", singles("z_twice"))
 
     # workloads
     with multiprocessing.Pool(arguments.workers) as pool:

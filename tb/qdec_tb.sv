@@ -20,6 +20,12 @@ module qdec_tb;
   localparam real         RESET_MIN_NS = 32.0;
   localparam int          REPORT_LIMIT = 40;
 
+  // The link side sees a core reset within two crossing bounds and three link edges of the core
+  // edge at which it takes effect, and a packet started at the last of them offers its first word
+  // one edge later. Only a first word offered within six link edges of that core edge can belong
+  // to a packet in progress, and every other packet queued before the reset is dropped.
+  localparam int          CORE_SEEN_EDGES = 6;
+
   // egress_ready modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER  = 1;
@@ -109,7 +115,6 @@ module qdec_tb;
   int     reset_epoch                   = 0;
   bit     port_checks_on                = 1'b0;
   bit     link_reset_since_sample       = 1'b0;
-  real    core_reset_fall               = -1.0e9;
   longint core_rises_after_core_fall    = 1000;
   longint link_rises_after_core_fall    = 0;
   longint link_rises_after_link_release = 1000;
@@ -120,6 +125,7 @@ module qdec_tb;
   real    reset_step_hold[$];
   int     reset_requests                = 0;
   int     resets_finished               = 0;
+  bit     drop_pending                  = 1'b0;
 
   // expected answers
   packet_t expect_q[$];
@@ -195,8 +201,9 @@ module qdec_tb;
         core_cycle++;
         core_rises_after_release++;
         core_rises_after_core_fall++;
-        // the core reset takes effect at the second core edge after the pin falls
-        if (core_rises_after_core_fall == 2) begin
+        // the link side sees a core reset at the latest four link edges after
+        // the third core edge that follows the pin's fall
+        if (core_rises_after_core_fall == 3) begin
           link_rises_after_core_fall = 0;
         end
       end
@@ -361,11 +368,20 @@ module qdec_tb;
     expect_q.delete();
   endfunction
 
-  // A core reset leaves queued answers to chance, but a packet already started on the link completes
+  // A core reset completes the packet whose first word is offered and drops every other one,
+  // which stays optional only until the link side has surely seen the reset
   function automatic void expect_make_optional();
     foreach (expect_q[i]) begin
-      if (!(i == 0 && rx_count > 0)) begin
+      if (!(i == 0 && (rx_count > 0 || (link_rst_n && egress_valid)))) begin
         expect_q[i].optional = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void expect_drop_optional();
+    for (int i = expect_q.size() - 1; i >= 0; i--) begin
+      if (expect_q[i].optional) begin
+        expect_q.delete(i);
       end
     end
   endfunction
@@ -548,10 +564,6 @@ module qdec_tb;
     end
   endfunction
 
-  function automatic bit core_reset_recent();
-    return !core_rst_n || $realtime < core_reset_fall + 200.0;
-  endfunction
-
   // No port takes a transfer while the logic behind it is in reset
   function automatic void check_reset_ports();
     bit link_held;
@@ -560,7 +572,7 @@ module qdec_tb;
       return;
     end
     link_held = !link_rst_n || (!test_mode && link_rises_after_link_release < 2);
-    core_held = (!core_rst_n && core_rises_after_core_fall >= 2 && link_rises_after_core_fall >= 3) ||
+    core_held = (!core_rst_n && core_rises_after_core_fall >= 3 && link_rises_after_core_fall >= 4) ||
                 (core_rst_n && !test_mode && core_rises_after_release < 2);
     if (link_held && ingress_ready) begin
       fail("ingress_ready high while the link reset is applied");
@@ -582,9 +594,7 @@ module qdec_tb;
       // valid held until taken
       if (offer_waiting && link_rst_n && !link_reset_since_sample) begin
         if (!egress_valid) begin
-          if (!(rx_count == 0 && core_reset_recent())) begin
-            fail("egress_valid fell before its word was taken");
-          end
+          fail("egress_valid fell before its word was taken");
         end else if (egress_data !== offer_data) begin
           fail($sformatf("egress_data changed from %h to %h before it was taken", offer_data, egress_data));
         end
@@ -600,6 +610,13 @@ module qdec_tb;
       end
       if (link_rst_n && core_rst_n && ingress_valid && !ingress_ready && core_rises_after_release > 40) begin
         ingress_full_seen++;
+      end
+
+      // answers dropped by a core reset, once no packet is in progress
+      if (drop_pending && link_rises_after_core_fall > CORE_SEEN_EDGES && rx_count == 0 &&
+          !(link_rst_n && egress_valid && offer_waiting)) begin
+        expect_drop_optional();
+        drop_pending = 1'b0;
       end
 
       // word transfer
@@ -670,8 +687,8 @@ module qdec_tb;
     end
     if ((action & ASSERT_CORE) != 0 && core_rst_n) begin
       expect_make_optional();
+      drop_pending               = 1'b1;
       core_rst_n                 = 1'b0;
-      core_reset_fall            = $realtime;
       core_rises_after_core_fall = 0;
       link_rises_after_core_fall = 0;
       core_resets++;
@@ -1337,6 +1354,38 @@ module qdec_tb;
   task automatic test_other_type();
     configure("z", "config.hex");
     run_workload("z", "sustained");
+    test_repeated_checks();
+  endtask
+
+  // The winner flips a check once for every slot that lists it, so a check listed twice keeps
+  // its syndrome bit. The set must list one check twice within slots 0 to 7 or 8 to 15 and
+  // another in both groups, so that the run cannot pass on tables without repeats.
+  task automatic test_repeated_checks();
+    int         one_half   = 0;
+    int         two_halves = 0;
+    logic [7:0] check;
+    configure("z_twice", "config.hex");
+    for (int g = 0; g < table_depth(int'(TABLE_CHECK_LIST)); g++) begin
+      for (int j = 0; j < 16; j++) begin
+        check = table_image[TABLE_CHECK_LIST][g][8 * j +: 8];
+        for (int k = j + 1; k < 16; k++) begin
+          if (check < 8'd192 && table_image[TABLE_CHECK_LIST][g][8 * k +: 8] == check) begin
+            if (j / 8 == k / 8) begin
+              one_half++;
+            end else begin
+              two_halves++;
+            end
+          end
+        end
+      end
+    end
+    if (one_half == 0 || two_halves == 0) begin
+      fail($sformatf("z_twice/config.hex lists %0d checks twice within one half of a list and %0d across the halves",
+                     one_half, two_halves));
+    end
+    load_rounds("z_twice", "single");
+    void'(submit_stream("z_twice", "single", 1));
+    drain(4000.0 * core_period * real'(round_count), "z_twice/single");
   endtask
 
   task automatic test_spacing();
@@ -1795,6 +1844,7 @@ module qdec_tb;
 
     test_mode_resets();
     test_kept_tables();
+    test_unstarted_packets();
   endtask
 
   // Link edges from the release of a reset until ingress_ready rises
@@ -1853,6 +1903,97 @@ module qdec_tb;
       void'(submit_round(easy_round, next_tag(), $sformatf("first round after core reset %0d, tables kept", pass)));
       drain(20000.0, "tables kept across a core reset");
     end
+  endtask
+
+  // ==========================================================================
+  // Test: egress packets that a core reset meets before their first word
+  // ==========================================================================
+
+  task automatic restore_registers();
+    void'(submit_register_write(0, config_prior));
+    void'(submit_register_write(1, config_norm));
+    void'(submit_register_write(2, 64'h1));
+    finish_jobs();
+  endtask
+
+  task automatic wait_first_offer(input real timeout_ns, input string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (!offer_seen && $realtime < deadline) begin
+      @(link_sample);
+    end
+    if (!offer_seen) begin
+      fail($sformatf("%s: no egress word offered within %0.0f ns", what, timeout_ns));
+    end
+  endtask
+
+  // Lets exactly count words of the held packet go, then checks that its next word waits
+  task automatic release_words(input int count, input string what);
+    longint start_words;
+    start_words   = egress_words;
+    egress_budget = count;
+    ready_mode    = READY_ALWAYS;
+    wait_egress_words(start_words + longint'(count));
+    repeat (4) @(posedge link_clk);
+    if (rx_count != count || !egress_valid) begin
+      fail($sformatf("%s: %0d words of the correction taken and egress_valid %b, not %0d words and a word offered",
+                     what, rx_count, egress_valid, count));
+    end
+  endtask
+
+  // A correction held at the port with some of its words taken and a table read response behind
+  // it. The response has time to reach the egress FIFO in full, but none of its words is offered.
+  task automatic unstarted_read(input int taken);
+    string what;
+    what = $sformatf("a core reset after %0d words of a correction", taken);
+    restore_registers();
+    ready_mode = READY_NEVER;
+    offer_seen = 1'b0;
+    void'(submit_round(easy_round, next_tag(), {"correction held across ", what}));
+    void'(submit_read(int'(TABLE_CHECK_GENS), 'h2f, 4, {"read response dropped by ", what}));
+    finish_jobs();
+    wait_first_offer(8000.0, what);
+    #(1000.0);
+    release_words(taken, what);
+
+    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    void'(submit_round(easy_round, 8'h00, {"undecoded round after ", what}));
+    finish_jobs();
+    egress_budget = -1;
+    drain(20000.0, what);
+  endtask
+
+  // The second core reset meets an answer that the core wrote after the first one, while the
+  // last word of the correction is still owed, so that answer has not started either
+  task automatic unstarted_round();
+    string what;
+    what = "two core resets while a correction is held";
+    restore_registers();
+    ready_mode = READY_NEVER;
+    offer_seen = 1'b0;
+    void'(submit_round(easy_round, next_tag(), {"correction held across ", what}));
+    finish_jobs();
+    wait_first_offer(8000.0, what);
+    release_words(7, what);
+
+    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    void'(submit_round(easy_round, 8'h66, {"round dropped by ", what}));
+    finish_jobs();
+    #(2000.0);
+    if (rx_count != 7 || !egress_valid) begin
+      fail($sformatf("%s: the last correction word is no longer owed at the second reset", what));
+    end
+    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    egress_budget = -1;
+    void'(submit_read(int'(TABLE_REGISTERS), 0, 8, {"registers after ", what}));
+    drain(20000.0, what);
+  endtask
+
+  task automatic test_unstarted_packets();
+    for (int taken = 0; taken < 8; taken++) begin
+      unstarted_read(taken);
+    end
+    unstarted_round();
   endtask
 
   // ==========================================================================
