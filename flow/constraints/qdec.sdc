@@ -116,6 +116,14 @@ if {$::qdec_mode eq "flow"} {
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 
+# The flow counts a synchronizer's first stage behind a port without an input
+# delay as unconstrained, so each reset is referred to its own clock there.
+# The bound above still applies.
+if {$::qdec_mode eq "flow"} {
+  set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+  set_input_delay -clock link_clk 0 [get_ports link_rst_n]
+}
+
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and link_clk
 # ----------------------------------------------------------------------------
