@@ -314,3 +314,51 @@ table with its severity, the fix or the reason for none, and the test or run tha
        ``--release`` runs on that build. The build starts detached, the two sign-offs and the own
        checks run side by side, and an interrupted build resumes from the content stamps.
      - release run of 1.2, with each stage's SHA-256 compared with release 1.1's
+   * - R36
+     - A link reset's port gate closes the stream handshakes at once, while the link domain's
+       synchronized reset asserts two link edges later. A write-pointer step made at the edge at
+       which the gate falls, with a word partly captured, could reach the core's parser before its
+       flush, because the ingress FIFO's two extra read stages keep the pointer behind
+       ``link_active`` by about 2.4 ns and ``link_active`` now started up to 4 ns later.
+     - high
+     - ``link_active`` is synchronized from the port gate, so the core flushes before it can see
+       any pointer step made after the pin falls. Inside the link domain the handshake uses the
+       gated ``ingress_ready``, so no word refused at the port is written.
+     - testbench runs +test=reset_sweep and +test=reset_random; the order of ``link_active`` and
+       the pointer rests on the crossing bounds of the specification, section 9.3, which the
+       sign-off timing checks, and no simulation with delays covers it
+   * - R37
+     - The port gate and the link domain's synchronized reset sample the rise of ``link_rst_n``
+       separately and can release one edge apart.
+     - medium
+     - None in the RTL: the ready and valid registers reset to 0, so the ports stay low until the
+       link logic runs. The interface datasheet, section 7.3, gives the release edge as a window.
+     - testbench port checks in every reset run
+   * - R38
+     - The interface datasheet gave the fall of ``ingress_ready`` on a core reset at one edge,
+       which holds only with no delay from the pin and across the crossing. Each can add an edge,
+       and two more words can be taken.
+     - medium
+     - The datasheet, section 7.3, gives the latest edges, and the testbench checks those.
+     - testbench port checks in every reset run
+   * - R39
+     - A reset pulse shorter than two clock periods can reach the port gate and not the
+       synchronizer, or one domain and not the other, and leaves a partial reset until the next
+       full one.
+     - medium
+     - None: pulses shorter than the minimum length of the interface datasheet, section 7.4, are
+       outside the interface, and the integration notes, section 4, require that length.
+     - not covered
+   * - R40
+     - The argument for the FIFO storage words counted one reader period against the 1,176 ps bound
+       and left no margin for the capture window and skew.
+     - low
+     - The argument counts the capture edge, which leaves 1,176 ps (ingress) and 2,824 ps
+       (egress). The bound is unchanged.
+     - sign-off timing of the word paths
+   * - R41
+     - The specification's unit tables gave ``reset_sync`` 4 flip-flops after it gained its
+       synchronizer and port gate.
+     - low
+     - The tables give the synthesized figures of the changed RTL.
+     - ``make cell-account``

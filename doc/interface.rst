@@ -582,16 +582,19 @@ register and SSF.
 --------------------------------
 
 No port takes a transfer while the logic behind it is in reset. ``ingress_ready`` is low from the
-fall of ``link_rst_n`` until the link domain's synchronized reset releases on the second rising edge
-of ``link_clk`` after ``link_rst_n`` rises. It is also low while the link side sees the core in
-reset. That starts at the third rising edge of ``link_clk`` after the second rising edge of
-``core_clk`` that follows the fall of ``core_rst_n``, because the core reset passes its own
+fall of ``link_rst_n`` until the link domain's synchronized reset releases on the second or, with
+the pin's delay inside the block, the third rising edge of ``link_clk`` after ``link_rst_n`` rises.
+It is also low while the link side sees the core in reset, because the core reset passes its own
 two-stage synchronizer, the two-stage synchronizer into the link domain and the ingress framer's
-ready register. It lasts until the core's synchronized reset has released (two ``core_clk`` edges
-after ``core_rst_n`` rises) and passed the two-stage synchronizer into the link domain. A word
-offered with ``ingress_valid`` high earlier is taken at the first rising edge at which
-``ingress_ready`` is high. After a link reset, ``egress_valid`` stays low until a whole new packet
-is in the egress FIFO.
+ready register. The pin's path into its synchronizer and the crossing between the domains are each
+bounded at 1,176 ps and can each add one edge. ``ingress_ready`` therefore falls at the earliest at
+the third rising edge of ``link_clk`` after the second rising edge of ``core_clk`` that follows the
+fall of ``core_rst_n``, and is low at the latest from the fourth ``link_clk`` edge after the third
+``core_clk`` edge. It stays low until the core's synchronized reset has released (the second or
+third ``core_clk`` edge after ``core_rst_n`` rises) and passed the two-stage synchronizer into the
+link domain. A word offered with ``ingress_valid`` high earlier is taken at the first rising edge at
+which ``ingress_ready`` is high. After a link reset, ``egress_valid`` stays low until a whole new
+packet is in the egress FIFO.
 
 7.4 Minimum reset length
 ------------------------

@@ -870,12 +870,12 @@ asynchronously into registers that take it synchronously can meet a clock edge w
 its arrivals and reset only some of them, and storage that a core reset keeps would then hold what
 that mixed cycle writes.
 
-Only the link domain's ``reset_sync`` also has two flip-flops with an asynchronous reset. They gate
-``ingress_ready`` and ``egress_valid``, so that both fall at once on a link reset (qdec interface
-datasheet, section 7.1), and release them on the second rising edge of ``link_clk`` after
-``link_rst_n`` rises. They are the only flip-flops with an asynchronous reset and are not on a scan
-chain, and the core domain has none. In test mode both synchronizers are bypassed and the reset
-comes from the pin. Every other flip-flop that is reset takes its domain's synchronized reset
+Only the link domain's ``reset_sync`` also has two flip-flops with an asynchronous reset, the port
+gate. They gate ``ingress_ready`` and ``egress_valid``, so that both fall at once on a link reset
+(qdec interface datasheet, section 7.1), and release them on the second rising edge of ``link_clk``
+after ``link_rst_n`` rises. They are the only flip-flops with an asynchronous reset and are not on
+a scan chain, and the core domain has none. In test mode both synchronizers are bypassed and the
+reset comes from the pin. Every other flip-flop that is reset takes its domain's synchronized reset
 synchronously, because the ASAP7 scan flip-flops have no reset pin. The FIFO storage words, the
 posterior words, the data bits of the posterior store's pipeline (section 7.3) and the hand-off
 payload are not reset. Both clocks must run at all times.
@@ -898,10 +898,14 @@ The reset values that this specification relies on are given in the following ta
    * - hit bits of the posterior store (section 7.3)
      - 0
 
-Each domain's synchronized reset reaches the other domain through a ``sync_cell``, as
-``core_active`` in the link domain and ``link_active`` in the core domain. While ``link_active`` is
-low, the core side holds ``flush``, which returns BP, the hand-off register, SSF, the parser and the
-packer to idle. What a reset of each domain clears and keeps at the ports is specified in the qdec interface datasheet, section 7.
+The core domain's synchronized reset reaches the link domain through a ``sync_cell`` as
+``core_active``. ``link_active`` in the core domain is synchronized from the link domain's port
+gate instead, which falls at once with ``link_rst_n``. The core side must flush before it can see
+an ingress FIFO write-pointer step that the link side makes while its own synchronized reset is
+still two edges away, and the pointer trails ``link_active`` only by the two read stages behind the
+ingress FIFO's synchronizer. While ``link_active`` is low, the core side holds ``flush``, which
+returns BP, the hand-off register, SSF, the parser and the packer to idle. What a reset of each
+domain clears and keeps at the ports is specified in the qdec interface datasheet, section 7.
 
 9.3 Crossings
 -------------
@@ -947,9 +951,11 @@ pointer and the egress FIFO write pointer, and 1,176 ps for every other crossing
      - ``sync_cell`` of ``reset_sync``, 2 flip-flops, and for ``link_rst_n`` the asynchronous clear
        of the port gate
 
-One core period is enough for a storage word. The reader uses a word only after the write pointer
-that covers it has passed two synchronizer flip-flops, which is at least one full period of the
-reading clock after the word was launched, and the word arrives within 1,176 ps of its launch.
+One core period is enough for a storage word. The reader captures a word at least one edge after
+the second synchronizer stage has taken the write pointer that covers it, so at least two periods
+of the reading clock after that pointer was launched, and the word was launched no later than the
+pointer. With the bound of 1,176 ps that leaves at least 1,176 ps (ingress, read on ``core_clk``)
+and 2,824 ps (egress, read on ``link_clk``) for the capture window and skew.
 
 Two successive changes of a Gray pointer leave the launching flip-flops one period of the launching
 clock apart (1,176 ps or 2,000 ps). Each bit's delay lies between near zero, since hold is not
@@ -967,8 +973,9 @@ A reset must last until the other domain has seen it and acted on it. The chains
 table set the length. Each counts the bound of the pin into its ``reset_sync`` and two periods of
 its own clock until the domain's synchronized reset is asserted. It then counts the crossing bound,
 up to one period of the other clock until the first synchronizer flip-flop captures, one more period
-for the second, and one period for the action. A row back at the origin adds the bound of its
-crossing.
+for the second, and one period for the action. The link reset reaches the core side from the port
+gate, which falls with the pin, so its rows count no period of ``link_clk``. A row back at the
+origin adds the bound of its crossing.
 
 .. list-table::
    :header-rows: 1
@@ -986,11 +993,11 @@ crossing.
      - 11.88 ns
    * - link reset seen by the core side, which clears the ingress read pointer, parser, egress write
        pointer and packer and flushes BP, hand-off and SSF
-     - 1.176 + 2 x 2.0 + 1.176 + 3 x 1.176 ns
-     - 9.88 ns
+     - 1.176 + 1.176 + 3 x 1.176 ns
+     - 5.88 ns
    * - cleared egress write pointer back at the link side
-     - 9.88 + 0.588 ns
-     - 10.47 ns
+     - 5.88 + 0.588 ns
+     - 6.47 ns
    * - own domain, synchronous reset of every flip-flop
      - held as long as the pin, two own edges later
      - none
@@ -1191,9 +1198,9 @@ the flip sequencer's syndrome, winner and burst bitmaps, the argmax ``alive`` bi
 parser's header and the egress framer's output.
 
 The layout report counts a register as gated when an ICG output reaches its clock pin through clock
-buffers and inverters only. The synthesized netlist has 8,926 gated registers of 12,457 (71.65%).
+buffers and inverters only. The synthesized netlist has 8,926 gated registers of 12,459 (71.64%).
 The smallest gated groups are the packet parser's header and the egress framer's output, with 64
-registers (0.51%) each, and without one of them the share is 71.14%. The report therefore requires
+registers (0.51%) each, and without one of them the share is 71.13%. The report therefore requires
 at least 71.2% of the registers to be gated, so the loss of any group fails the check. The share of
 each unit in the synthesized netlist is given in the following table.
 
@@ -1206,7 +1213,7 @@ each unit in the synthesized netlist is given in the following table.
      - Gated
      - Share
    * - ``reset_sync``
-     - 4
+     - 6
      - 0
      - 0.0%
    * - ``link_unit``
@@ -1242,9 +1249,9 @@ each unit in the synthesized netlist is given in the following table.
      - 1,104
      - 92.1%
    * - total
-     - 12,457
+     - 12,459
      - 8,926
-     - 71.65%
+     - 71.64%
 
 Four groups were ungated in release 1.0, although they hold their value for most cycles. Each now
 has a gate whose enable is the condition under which the group can change. A group that keeps its
@@ -1298,9 +1305,10 @@ buffers are LVT.
 --------------
 
 The self-checking testbench drives the ports only and compares every egress packet with the test
-case files that the reference model writes. The files cover five table sets, which are type X, type
-Z, type X with a schedule of spacing D, type X with a bank conflict, and type X with moved generator
-slots for triple flips. Every answer's tag is checked. The runs are listed in the following table.
+case files that the reference model writes. The files cover six table sets, which are type X, type
+Z, type X with a schedule of spacing D, type X with a bank conflict, type X with moved generator
+slots for triple flips, and type Z with checks listed twice. Every answer's tag is checked. The runs
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1319,7 +1327,8 @@ slots for triple flips. Every answer's tag is checked. The runs are listed in th
      - rounds with equal keys within and across generators, a triple flip on each of the 35 triple
        subsets (section 14.2), then rounds that saturate posteriors and messages
    * - ``+test=other_type``
-     - the type Z table set on the same block
+     - the type Z table set on the same block, and the case set ``z_twice`` (a check listed twice in
+       one half of a generator's list, and once in each half)
    * - ``+test=spacing``
      - a schedule with sharing checks D steps apart, same results with stalls
    * - ``+test=conflict``
@@ -1333,8 +1342,10 @@ slots for triple flips. Every answer's tag is checked. The runs are listed in th
    * - ``+test=reset_packets``
      - each reset alone in mid-packet in both directions and both together, a transfer in the first
        cycle after each reset, a link reset with rounds in flight, a core reset with
-       ``egress_ready`` low in mid-packet, a round after a core reset without a table reload, and
-       the resets in test mode
+       ``egress_ready`` low in mid-packet, core resets that meet unstarted egress packets (a held
+       correction with 0 to 7 words taken and a read response behind it, and a second core reset
+       while word 7 is owed), a round after a core reset without a table reload, and the resets in
+       test mode
    * - ``+test=reset_sweep``
      - a reset at the minimum length started in each of a run of consecutive core cycles, so that
        it meets every cycle of a transfer between the clocks
