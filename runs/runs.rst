@@ -312,3 +312,14 @@ those of the placed or routed design without taps and fillers.
      - 19,566
      - 77,528
      - 021-release-1.2
+   * - 27
+     - 3ff76ce
+     - placement, stopped by the placement check (unconstrained reset synchronizer inputs)
+     - +7.5
+     - 0
+     - -10.1
+     - n/a
+     - n/a
+     - 18,757
+     - 69,513
+     - 022-release-1.3

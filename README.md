@@ -53,35 +53,43 @@ Figures that rest on the macros' typical-only views (macro timing, power, IR dro
 
 ## Status
 
+The main branch is ahead of release 1.2 and is not signed off. It carries four repairs that change
+the laid-out block, so the next release is one new run from synthesis (record 22): an egress packet
+of which no word was offered is dropped at a core reset, each domain's reset asserts on its own
+clock edge (only the link reset's port gate falls at once), a check listed twice in one half of a
+generator's list flips sigma twice, and the Gray pointer bits that `core_clk` launches are bounded
+at 588 ps. Each RTL repair has a test that fails before it and passes after it (record 22). The
+release 1.2 ECO is folded into the RTL, and its scripts, patches and sign-off configuration
+(`eco/`, `flow/eco_stage.mk`, `flow/eco_function.mk`, `flow/function_eco.tcl`,
+`flow/eco_edits.tcl`, `signoff/qdec_eco.toml`, `scripts/eco_affected.tcl`,
+`scripts/eco_untouched.py`) stay in the tree outside the build and CI. They run at commit d17a6d2.
+The figures above are those of release 1.2 until the new block is signed off.
+
 Closed: the specification, interface datasheet, design review and integration notes in `doc/`;
 the reference model and cases; the RTL at L = 4 with the testbench; the flow from synthesis to GDS
-with the timing ECO stage; the functional ECO stage; the hand-off views; the own checks, each shown
-to fail on a bad input; releases 1.1 and 1.2 signed off with nothing pending.
+with the timing ECO stage; the hand-off views; the own checks, each shown to fail on a bad input;
+releases 1.1 and 1.2 signed off with nothing pending.
 
 Open:
 
+- The repaired block (run 28) has not yet been routed and signed off, so its figures, the record
+  and the integration tables are not written.
 - Release 1.1 missed its hold-buffer target (6,205 against 6,000, three attempts in record 19).
-- The timing ECO stage's reroute moved setup by 11.2 ps in run 20, past its 10 ps margin, and
-  the flow's own extraction reads -1.1 ps there (sign-off +5.0 ps).
+- The timing ECO stage's reroute moved setup by 11.2 ps in run 20, past its 10 ps margin.
 - The routed databases store the clone's absolute path to the extraction rules, so their SHA-256
-  differs between clones while the layouts are equal. At release 1.2 the view check of `make
-  signoff` therefore fails in a clone other than the one that wrote the committed integration
-  tables. Since 325ebc8 the check leaves the hash out, and its view step passed on run 24's build
-  with run 23's tables; a whole `make signoff` in a new clone has not been run with it (record 21).
-- The functional ECO stage's retry after a router access error (DRT-1231) has never run, and the
-  put-back of the kept clock wires holds only while its route stays within three iterations.
-- Untouched endpoints of the ECO block move by up to 5.5 ps against release 1.1, from coupling to
-  the rerouted wires and a changed scan reference register (record 21). Part of the reference
-  move is not traced.
+  differs between clones while the layouts are equal. The view check leaves the hash out.
 - Mutant survivor 5 changes `macro_step` only while no port can see it; the argument is in the
   specification, section 14.4.
 - The own checks have known limits: the scan shift check runs without delays in two-state
   Verilator, the four-state reset check reads X as false in RTL `if` statements and does not
-  exercise back-pressure, and the track-use figures count one track for each wire.
+  exercise back-pressure, the reset arrival check copies the egress half's wiring (a guard compares
+  it with the RTL's instances, not with new assignments between them), and the track-use figures
+  count one track for each wire.
+- Design review R39: a reset pulse shorter than the minimum length can leave a partial reset; such
+  pulses are outside the interface and no test covers them.
 - The hand-off views have known limits, listed in the integration notes, section 7.
-- CI (`make test`) takes about 50 to 60 minutes, above the 20-minute aim: `.ci/run` on commit
-  d17a6d2 in a clean clone with an empty HOME passed in 3,488 s beside the two sign-off runs of
-  run 26. The serial chain of synthesis, floorplan and placement sets the time.
+- CI (`make test`) took 25 min 50 s on commit 8282b42 (`.ci/run` in a clean clone with an empty
+  HOME, beside a 12-thread layout run), above the 20-minute aim.
 
 ## Build and test
 
@@ -92,24 +100,23 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it, about 50 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, the bench of the patched copy and its fault cases, four-state reset check, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
+| `make test` | the continuous-integration run (`.ci/run` calls it, about 26 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, four-state reset check and reset arrival check with their fault cases, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
+| `make reset-arrival` | the egress half in Icarus with the core reset reaching part of it 300 ps late, on the RTL and on a copy whose reset asserts from the pin (must fail) |
 | `make lane-count` | elaboration at L = 4 (must pass) and 3, 5, 6 (must stop) |
-| `make place`, `make final` | the flow through `flow/Makefile` to placement, or to the routed database and GDS (about 2 h 15 min at 8 threads on the machine of runs 9 to 16, longer on that of run 17) |
+| `make place`, `make final` | the flow through `flow/Makefile` to placement, or to the routed database and GDS, at 12 threads (set in `flow/config.mk`) |
 | `make scan-shift`, `make layer-check`, `make layout-report`, `make check-targets-final` | the own checks on the routed block |
 | `make cell-account` | cells by unit and kind in the synthesized netlist |
 | `make integration-figures FIGURES_RUN=...` | regenerates `doc/integration_figures.rst` from a routed database and its sign-off report |
 | `make hold-step`, `make hold-classes` | the hold step from global route to extraction with a layer RC fit, and the hold buffers by path class |
 | `make picture` | the layout picture of the routed database |
 | `make schedules` | the schedule builder for L = 3 to 6 (outside CI) |
+| `make decode-rates` | the reference model's decoding rate on 3,000 random weight-8 errors per type (outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make handoff` | `make final`, then the hand-off views in `build/handoff/` and their check |
-| `make eco-tree`, `make eco-bench`, `make eco-bench-fault`, `make eco-mutants` | the patched copy of release 1.2 in `build/eco/tree`, its sign-off bench, the conflict run on the release 1.1 RTL and on a faulted patch (both must fail), and its mutants |
-| `make eco-synth`, `make eco` | the patched RTL synthesized again (reference of `equiv`), and the functional ECO stage on the routed release 1.1 block with its finish and GDS (flow variant `eco`) |
-| `make eco-checks`, `make eco-xprop`, `make eco-signoff` | the own checks on the ECO block, the four-state reset check of the patched RTL, and `signoff run signoff/qdec_eco.toml` |
-| `make signoff` | `make final` and `make eco`, then both sign-off configurations side by side with the own checks of both blocks, and the hand-off views of the ECO block with the integration tables of its sign-off report; it fails if any of them fails or the tables differ from the committed ones (the database's SHA-256 and the run's name left out) |
+| `make signoff` | `make final`, then the sign-off command beside the own checks, and the hand-off views with the integration tables of its sign-off report; it fails if any of them fails or the tables differ from the committed ones (the database's SHA-256 and the run's name left out) |
 
 Build results go to `build/`, which may be a link to a cache folder. Nothing in it is committed.
 
