@@ -127,9 +127,10 @@ foreach bterm [$block getBTerms] {
 
 # Margins in ps past the SDC's uncertainty, against the slack that a full
 # reroute moves. Runs 9 and 10 of the run table, the same placement routed
-# twice, differed by 6.2 ps in setup at SS and 0.6 ps in hold at FF. Setup is
-# repaired by sizing alone, so that no net is split.
-set setup_margin 10
+# twice, differed by 6.2 ps in setup at SS and 0.6 ps in hold at FF, and the
+# reroute after the repair moved setup by 11.2 ps in run 20 and by 16.1 ps in
+# run 28. Setup is repaired by sizing alone, so that no net is split.
+set setup_margin 20
 set hold_margin  2
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap -verbose
