@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Outputs driven straight from logic
+# Ports joined straight to logic
 # ----------------------------------------------------------------------------
 
 # The scan outputs are joined to the last flip-flop of each chain after
@@ -83,13 +83,34 @@ proc port_needs_buffer {bterm} {
   return [expr {![string match BUF* [[$driver getMaster] getName]]}]
 }
 
+# The clock tree's timing repair may remove the flow's input buffer of a
+# scan input (run 28 lost that of scan_in[15]). An input port needs a buffer
+# as the only load of its net.
+proc input_needs_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    return 0
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] != 1 || [llength $loads] != 1} {
+    return 1
+  }
+  set load [[lindex $loads 0] getInst]
+  return [expr {![string match BUF* [[$load getMaster] getName]]}]
+}
+
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 set added {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![port_needs_buffer $bterm]} {
+  set direction [$bterm getIoType]
+  if {!($direction eq "OUTPUT" && [port_needs_buffer $bterm])
+      && !($direction eq "INPUT" && [input_needs_buffer $bterm])} {
     continue
   }
   set net    [$bterm getNet]
@@ -100,14 +121,20 @@ foreach bterm [$block getBTerms] {
 
   # The port keeps its net, which may carry the port's own name, so that the
   # written netlist joins no internal net to the port. Driver and loads move
-  # to the new net ahead of the buffer.
+  # to the new net, ahead of the buffer for an output and behind it for an
+  # input.
   $inner setSigType [$net getSigType]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $inner
   }
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
+  if {$direction eq "OUTPUT"} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
 
   # The buffer starts at the pin and is legalized below
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -132,6 +159,13 @@ foreach bterm [$block getBTerms] {
 # run 28. Setup is repaired by sizing alone, so that no net is split.
 set setup_margin 20
 set hold_margin  2
+
+# Slew after detailed routing can pass the limit on long nets that the
+# estimates before routing kept within it (run 28: 13 pins of the net of
+# u_bp.schedule_word[47] at 0.336 ns against 0.32 ns), so the design rules are
+# repaired first on the routed parasitics, with a margin.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+slack_lines $report design
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
