@@ -76,14 +76,146 @@ Run 28
 ======
 
 Run 28 is ``make final`` at a594f03 in a clean clone with an empty build folder at 12 threads,
-started at 10:03 UTC. Synthesis gives 70,602 cells, of which 64,766 logic cells (62,010 in release
-1.1). The flip sequencer's sigma update accounts for most of the rise (2,084 XOR and XNOR cells in
-the unit). The placed block has 69,537 cells, SLVT 13.4%, utilization 46.3%, setup -2.7 ps at
-``u_ssf.u_sequencer.syndrome_n[19]`` (path from the score table's read through the subset parity
-and the XOR of the slot indices) and no unconstrained endpoint. After the clock tree the flow's
-repair reached setup +0.58 ps with 2,533 hold buffers.
+started at 10:03 UTC with nothing else running on the machine but CI and the checks. It reached the
+GDS at 12:36, 2 h 33 min in all. The stage databases were written at the following times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Written (UTC)
+     - Result
+   * - synthesis
+     - 10:07
+     - 70,602 cells, 64,766 logic cells (62,010 in release 1.1)
+   * - floorplan
+     - 10:09
+     -
+   * - placement
+     - 10:21
+     - 69,537 cells, setup -2.7 ps, no unconstrained endpoint
+   * - clock tree and its repair
+     - 10:32
+     - setup +0.58 ps, 2,533 hold buffers
+   * - global route and its repair
+     - 11:09
+     - overflow 0, setup -10.0 ps (TNS -613.3 ps), hold +6.8 ps at FF, 6,601 hold buffers
+   * - detailed route and fill
+     - 11:48
+     - 0 violations
+   * - timing ECO stage
+     - 12:26
+     - see below
+   * - finish and GDS
+     - 12:36
+     -
+
+The flip sequencer's sigma update accounts for most of the rise in synthesis (2,084 XOR and XNOR
+cells in the unit). The worst placed path runs from the score table's read through the subset
+parity and the XOR of the slot indices into ``u_ssf.u_sequencer.syndrome_n[19]``.
+
+The timing ECO stage repaired setup from -24.5 ps to +10.8 ps with its 10 ps margin, and the full
+reroute after it moved the block to -5.3 ps (TNS -106.1 ps) in the flow's extraction::
+
+    before slow max worst slack    -24.5 ps  total negative slack    -1717.9 ps
+    repair slow max worst slack     10.8 ps  total negative slack        0.0 ps
+    routed slow max worst slack     -5.3 ps  total negative slack     -106.1 ps
+    routed fast min worst slack      2.4 ps  total negative slack        0.0 ps
+
+``signoff run signoff/qdec.toml --record`` on run 28's build (22 min) read setup +1.8 ps and hold
++2.0 ps, and failed one check::
+
+    FAIL  electrical   10 of 13 items passed, 725 s
+            fail slew/func/SS: 13 pins over; worst place9815/A 0.3359 ns (at most 0.32), _071082_/A1 0.3357 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[15]
+    SIGNOFF FAIL qdec (not signed off): 27 passed; failed: electrical
+
+All 13 pins are on the net of ``u_bp.schedule_word[47]``, whose slew the estimates before routing
+kept within the limit. The clock tree's timing repair had removed the flow's input buffer of
+``scan_in[15]`` (``RSZ-0059 Removed 1 buffers``). The own checks passed on run 28.
+
+Runs 29 and 30
+==============
+
+Two changes of the timing ECO stage followed. 9cdc99f raises its setup margin from 10 ps to 20 ps,
+above the reroute's move of run 20 (11.2 ps) and run 28 (16.1 ps). Run 29 took the stage with that
+margin alone on a copy of run 28's build and was stopped during its reroute, once run 28's sign-off
+had shown the electrical faults. 4edced2 then gives the stage a port buffer for every input port
+joined to more than a lone buffer, as it had for outputs, and runs ``repair_design`` with 10% slew
+and capacitance margins on the routed parasitics before the timing repair. Run 30 is ``make final``
+at 4edced2 on another copy of run 28's build. The content stamps kept every stage up to detailed
+routing and built the ECO stage and the finish again::
+
+    eco: inputs changed
+    final: inputs changed
+
+The stage found 7 slew violations and inserted 11 buffers, buffered ``scan_in[15]`` and the 13 scan
+outputs, resized 85 cells and added 2 hold buffers, and routed the block again in 29 min 48 s. It
+took 34 min, and the finish and GDS 10 min more::
+
+    design slow max worst slack    -24.5 ps  total negative slack    -1717.9 ps
+    repair slow max worst slack     20.5 ps  total negative slack        0.0 ps
+    routed slow max worst slack      7.1 ps  total negative slack        0.0 ps
+    routed fast min worst slack      1.7 ps  total negative slack        0.0 ps
+
+``signoff run signoff/qdec.toml --record`` on run 30's build, beside the lock, took 17 min 20 s::
+
+    PASS  electrical   13 of 13 items passed, 504 s
+    PASS  slack        42 of 42 items passed, 507 s
+    PASS  crossings    7 of 7 items passed, 138 s
+    SIGNOFF PASS qdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed (four-state reset check and reset arrival check with their fault cases,
+scan shift of 16 chains and 12,457 flip-flops, layer check, layout report with 8 checks, routed
+target check with 8 checks). The integration tables were written from run 30's database and
+sign-off report (``make integration-figures FIGURES_RUN="run 30"``). The main figures are given in
+the following table, against release 1.2 (run 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run 24)
+     - Run 30
+   * - Setup at SS, ``func``
+     - +5.0 ps
+     - +14.1 ps
+   * - Hold at SS and FF
+     - +15.6 ps and +3.5 ps
+     - +22.0 ps and +1.4 ps
+   * - Synthesized cells (size check)
+     - 67,715 (release 1.1)
+     - 70,949
+   * - Routed cells without taps, fillers and decaps
+     - 77,518
+     - 80,540
+   * - Cell area
+     - 11,806 um2
+     - 12,120 um2
+   * - Workload power (estimate)
+     - 60.704 mW
+     - 60.848 mW
+   * - Wire length
+     - 646,650 um
+     - 678,759 um
+   * - DRC beyond stock markers
+     - 0
+     - 0 (30,239 stock markers)
+   * - Crossing bounds
+     - 1,176 ps
+     - 588 ps for the Gray pointers from ``core_clk``, 1,176 ps for the rest
+
+The record check compares a run with the committed ``runs/signoff.csv``. Run 30's ``--record``
+wrote that file with its figures, and the file is committed with this record, because cells,
+area and wire length moved by more than 2% from release 1.2.
 
 Not run
 =======
 
-- Run 28 was not yet routed or signed off when this record was written.
+- Run 30 is not a build from an empty folder. Its stages up to detailed routing are run 28's,
+  whose inputs are those of the release commit, and its ECO stage and finish ran at 4edced2. A
+  whole ``make signoff`` of the release commit in a new clone has not been run.
+- The order of ``link_active`` and an ingress pointer step at a link reset (design review R36)
+  rests on the crossing bounds; no simulation with delays covers it.

@@ -323,3 +323,36 @@ those of the placed or routed design without taps and fillers.
      - 18,757
      - 69,513
      - 022-release-1.3
+   * - 28
+     - a594f03
+     - GDS and sign-off; failed electrical (slew on one net, one input port without buffer)
+     - +1.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 19,878
+     - 80,529
+     - 022-release-1.3
+   * - 29
+     - 9cdc99f, run 28's build
+     - timing ECO stage, stopped during its reroute
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 022-release-1.3
+   * - 30
+     - 4edced2, run 28's build
+     - GDS and sign-off, ``--record``: SIGNOFF PASS
+     - +14.1
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 19,879
+     - 80,540
+     - 022-release-1.3

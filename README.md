@@ -10,72 +10,72 @@ The block is one flat level on ASAP7 with metal M1 to M7 only, with `core_clk` a
 
 ![Routed layout, coloured by unit](runs/qdec_route.png)
 
-The picture shows the routed release 1.1 block of run 20 (205 x 206 um die): macros in grey, BP
-stage in the west (posterior store orange, lanes yellow, control red), flip sequencer green,
-candidate evaluator light blue, score argmax dark blue, link unit lavender, hand-off pink, stream
-pins on the south edge in red, and the M6 and M7 wires in white. The release 1.2 block differs
-from it by two gates and nine rerouted nets. `make picture` draws it.
+The picture shows the routed block of run 30 (205 x 206 um die): macros in grey, BP stage in the
+west (posterior store orange, lanes yellow, control red), flip sequencer green, candidate
+evaluator light blue, score argmax dark blue, link unit lavender, hand-off pink, stream pins on the
+south edge in red, and the M6 and M7 wires in white. `make picture` draws it.
 
 ## Targets and results
 
-The current release is 1.2, commit d17a6d2. It is the release 1.1 block with one functional
-ECO that refuses a round with a bank conflict (interface datasheet, section 3.5). Run 24 built it
-with `make signoff` from an empty build folder, run 25 wrote the record and run 26 is its
-`--release` check (record 21). `doc/releases.rst` lists every release. The figures below are the
-sign-off figures of the ECO block in run 24 (sign-off command 1.6d, parasitics extracted by the
-command) unless the row names another source.
+The block of run 30 is signed off: `signoff run signoff/qdec.toml --record` on its build ended
+`SIGNOFF PASS qdec: 28 passed`, and every own check and the hand-off views passed (record 22). It
+carries four repairs of release 1.2 that change the laid-out block, so it was laid out anew from
+synthesis: an egress packet of which no word was offered is dropped at a core reset, each domain's
+reset asserts on its own clock edge (only the link reset's port gate falls at once), a check
+listed twice in one half of a generator's list flips sigma twice, and the Gray pointer bits that
+`core_clk` launches are bounded at 588 ps. The figures below are those of run 30 (sign-off command
+1.6d, parasitics extracted by the command) unless the row names another source. `doc/releases.rst`
+lists every release; release 1.2 is commit d17a6d2.
 
-| Target (specification) | Limit | Run 24 | Source |
+| Target (specification) | Limit | Run 30 | Source |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | +5.0 ps, TNS 0 | sign-off timing, func |
-| `link_clk` and scan shift setup | 2.0 ns and 10 ns | met; shift +124.0 ps at SS | sign-off timing |
-| Hold at SS and FF, both modes | 8 ps uncertainty | +15.6 ps at SS, +3.5 ps at FF | sign-off timing |
-| Clocks | one tree each, macros on the register tree | `core_clk` insertion 353 ps at SS, skew 92.9 ps, slew 30.9 ps; port skew 52.7 ps | sign-off clocks |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | +14.1 ps, TNS 0 | sign-off timing, func |
+| `link_clk` and scan shift setup | 2.0 ns and 10 ns | met; shift +162.2 ps at SS | sign-off timing |
+| Hold at SS and FF, both modes | 8 ps uncertainty | +22.0 ps at SS, +1.4 ps at FF | sign-off timing |
+| Crossings | Gray pointers from `core_clk` within 588 ps, every other crossing within 1,176 ps | met, 7 of 7 crossing items | sign-off crossings, timing |
+| Clocks | one tree each, macros on the register tree | `core_clk` insertion 340 ps at SS, skew 97.0 ps, slew 29.5 ps; port skew 46.6 ps | sign-off clocks |
 | Round interval | at most 2,000 core cycles | 1,240 | sign-off bench |
-| Size | 63,235 logic cells planned at L = 4 (measured, replaces about 50,000) | 62,010 logic cells in release 1.1 and the 2 ECO gates; 77,518 routed cells without taps, fillers and decaps | sign-off size of `qdec`, frozen, layout report |
-| Size ceiling | 1.5 x 66,700 cells synthesized | 67,715 in release 1.1's synthesis; 68,930 in the patched RTL synthesized again, the reference of `equiv` | sign-off size |
+| Size | 63,235 logic cells planned at L = 4 (measured, replaces about 50,000) | 64,998 logic cells; 80,540 routed cells without taps, fillers and decaps | sign-off size, layout report |
+| Size ceiling | 1.5 x 66,700 cells synthesized | 70,949 | sign-off size |
 | SRAM macros | ten at L = 4 | ten | sign-off macros |
-| SLVT share | at most 32% of instances | 9.5% | layout report |
-| Outline | near-square, 46% starting utilization, frozen at RTL freeze | die 205.308 x 205.740 um, core 200.988 x 201.420 um, 48.7% routed | sign-off goals, target check |
-| Clock gating | full clock gating | 8,926 of 12,457 registers gated (71.7%) | layout report |
-| Scan | full scan, 16 chains | 16 chains, 12,453 flip-flops shifted in the final netlist | scan shift check |
+| SLVT share | at most 32% of instances | 12.5% | layout report |
+| Outline | near-square, 46% starting utilization, frozen at RTL freeze | die 205.308 x 205.740 um, core 200.988 x 201.420 um, 49.4% routed | sign-off goals, target check |
+| Clock gating | full clock gating | 8,926 of 12,459 registers gated (71.6%) | layout report |
+| Scan | full scan, 16 chains | 16 chains, 12,457 flip-flops shifted in the final netlist | scan shift check |
 | Metal layers | M1 to M7 only | no shape on M8, V7, V8, M9 or V9 | layer check, sign-off routing |
 | Static IR drop | 3% per rail | 1.90% (13.3 mV), estimate | sign-off ir |
-| DRC and LVS | kit deck, nothing beyond a stock block's | 0 beyond 30,774 stock markers, LVS clean | sign-off drc, lvs |
-| Power on the workload | recorded | 60.704 mW, of which 44.2 mW in the macros, estimate | sign-off power |
+| DRC and LVS | kit deck, nothing beyond a stock block's | 0 beyond 30,239 stock markers, LVS clean | sign-off drc, lvs |
+| Power on the workload | recorded | 60.848 mW, of which 44.2 mW in the macros, estimate | sign-off power |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20; 90% | 11 of 11 runs; 29 of 30 and 20 of 20 (survivor 5); 100% and 100% | sign-off bench, mutants, coverage |
-| Four-state reset check | no control output unknown after reset | passes, fails on two faulted copies | `make eco-xprop` |
-| ECO size (release 1.2 target) | at most 100 cells added, none moved or removed | 2 added, 0 moved, 0 removed | sign-off frozen |
-| ECO route (release 1.2 target) | at most 1,000 nets rerouted, stage under 30 min at 8 threads | 9 nets; 21 min 31 s | sign-off frozen, stage log |
-| Hold buffers (release 1.1 target) | at most 6,000 | MISSED: 6,205 | `make hold-classes` |
+| Four-state reset check | no control output unknown after reset | passes, fails on two faulted copies | `make xprop` |
+| Reset arrival | a core reset late at part of the egress path leaves a kept packet intact | passes, fails on a copy whose reset asserts from the pin | `make reset-arrival` |
 
 Figures that rest on the macros' typical-only views (macro timing, power, IR drop) are estimates.
 
 ## Status
 
-The main branch is ahead of release 1.2 and is not signed off. It carries four repairs that change
-the laid-out block, so the next release is one new run from synthesis (record 22): an egress packet
-of which no word was offered is dropped at a core reset, each domain's reset asserts on its own
-clock edge (only the link reset's port gate falls at once), a check listed twice in one half of a
-generator's list flips sigma twice, and the Gray pointer bits that `core_clk` launches are bounded
-at 588 ps. Each RTL repair has a test that fails before it and passes after it (record 22). The
-release 1.2 ECO is folded into the RTL, and its scripts, patches and sign-off configuration
+The release 1.2 ECO is folded into the RTL. Its scripts, patches and sign-off configuration
 (`eco/`, `flow/eco_stage.mk`, `flow/eco_function.mk`, `flow/function_eco.tcl`,
 `flow/eco_edits.tcl`, `signoff/qdec_eco.toml`, `scripts/eco_affected.tcl`,
-`scripts/eco_untouched.py`) stay in the tree outside the build and CI. They run at commit d17a6d2.
-The figures above are those of release 1.2 until the new block is signed off.
+`scripts/eco_untouched.py`) stay in the tree outside the build and CI, and they run at commit
+d17a6d2. Each RTL repair of run 30 has a test that fails before it and passes after it (record 22).
 
 Closed: the specification, interface datasheet, design review and integration notes in `doc/`;
 the reference model and cases; the RTL at L = 4 with the testbench; the flow from synthesis to GDS
 with the timing ECO stage; the hand-off views; the own checks, each shown to fail on a bad input;
-releases 1.1 and 1.2 signed off with nothing pending.
+releases 1.1 and 1.2 signed off with nothing pending; the repaired block of run 30 signed off with
+nothing pending.
 
 Open:
 
-- The repaired block (run 28) has not yet been routed and signed off, so its figures, the record
-  and the integration tables are not written.
+- Run 30 is not a build from an empty folder: its timing ECO stage and finish ran on run 28's
+  routed block (same inputs up to detailed routing) after the stage's script changed. A whole
+  `make signoff` in a new clone has not been run on the repaired design.
+- The timing ECO stage's full reroute moves setup: 11.2 ps in run 20 and 16.1 ps in run 28 (from
+  +10.8 ps to -5.3 ps in the flow's extraction). The margin is now 20 ps, and run 30 moved from
+  +20.5 ps to +7.1 ps (sign-off +14.1 ps).
 - Release 1.1 missed its hold-buffer target (6,205 against 6,000, three attempts in record 19).
-- The timing ECO stage's reroute moved setup by 11.2 ps in run 20, past its 10 ps margin.
+  Run 28 reported 6,601 hold buffers at global route.
 - The routed databases store the clone's absolute path to the extraction rules, so their SHA-256
   differs between clones while the layouts are equal. The view check leaves the hash out.
 - Mutant survivor 5 changes `macro_step` only while no port can see it; the argument is in the
@@ -85,8 +85,10 @@ Open:
   exercise back-pressure, the reset arrival check copies the egress half's wiring (a guard compares
   it with the RTL's instances, not with new assignments between them), and the track-use figures
   count one track for each wire.
-- Design review R39: a reset pulse shorter than the minimum length can leave a partial reset; such
-  pulses are outside the interface and no test covers them.
+- Design review R36: the order in which the core sees `link_active` and an ingress pointer step
+  rests on the crossing bounds, and no simulation with delays covers it. R39: a reset pulse
+  shorter than the minimum length can leave a partial reset; such pulses are outside the
+  interface and no test covers them.
 - The hand-off views have known limits, listed in the integration notes, section 7.
 - CI (`make test`) took 25 min 50 s on commit 8282b42 (`.ci/run` in a clean clone with an empty
   HOME, beside a 12-thread layout run), above the 20-minute aim.
