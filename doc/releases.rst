@@ -32,6 +32,12 @@ an empty ``build/`` folder. The releases are listed in the following table, with
      - ``make signoff`` and ``signoff run --release`` of ``qdec`` and ``qdec_eco``: SIGNOFF PASS,
        nothing pending; the view step passed only when run again after the integration tables
        were written from the release build
+   * - 1.3
+     - 77b9e70
+     - 28 (from synthesis), 30 (ECO stage and finish on run 28's routed block, ``--record``), 31
+       (release check), record 22
+     - ``signoff run --record`` and ``signoff run --release``: SIGNOFF PASS, nothing pending; not
+       built by one ``make signoff`` from an empty folder
 
 2 Release 1.0
 =============
@@ -189,3 +195,42 @@ passed on the same build. Run 25 wrote the record with ``--record`` on that buil
 compared. Record 21 gives the details. After the release, 325ebc8 changed the view check to leave
 out the database's SHA-256 when it compares the integration tables, so that ``make signoff`` of the
 same commit can pass in another clone.
+
+5 Release 1.3
+=============
+
+Release 1.3 repairs four faults of release 1.2 that change the laid-out block, and it is laid out
+anew from synthesis. The release 1.2 ECO is folded into the RTL, and its scripts, patches and
+configuration stay in the tree outside the build, at commit d17a6d2. The following commits carry
+the changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Commit
+     - Change
+   * - 686f0ee
+     - release 1.2 ECO folded into the RTL, model, bench and cases; one block in ``make signoff``
+   * - 97b307e
+     - egress framer starts a packet only when its first word can be loaded, so a core reset drops
+       every packet not yet offered
+   * - 68051b4
+     - flip sequencer updates sigma with the XOR of a half's check indices
+   * - ffc0de1, 5c7dbed, a594f03
+     - each domain's reset asserted on its own clock edge, ``link_active`` from the link reset's
+       port gate, reset pins referred to their own clock in the flow
+   * - 65ee8b5
+     - Gray pointer bits launched by ``core_clk`` bounded at 588 ps
+   * - 3ff76ce
+     - flow stages at 12 threads, set in the flow settings
+   * - 9cdc99f, 4edced2
+     - timing ECO stage: setup margin 20 ps, input port buffers, slew repair on routed parasitics
+
+Run 28 built the design from synthesis to GDS at a594f03 in 2 h 33 min at 12 threads, and its
+sign-off failed only the electrical check. Run 30 took the timing ECO stage and the finish again
+at 4edced2 on run 28's routed block, whose inputs are those of the release commit, and
+``signoff run --record`` on it ended ``SIGNOFF PASS qdec: 28 passed``. Every own check and the
+hand-off views passed on run 30's build. Run 31 is ``signoff run --release`` on the same build from
+the committed tree. Record 22 gives the details.
+

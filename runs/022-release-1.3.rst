@@ -1,5 +1,5 @@
 ================================================================================
-Runs 27 and 28: repairs of release 1.2, laid out from synthesis
+Runs 27 to 31: repairs of release 1.2, laid out from synthesis (release 1.3)
 ================================================================================
 
 Four faults of release 1.2 change the laid-out block: a core reset completed an egress packet that
@@ -210,6 +210,18 @@ the following table, against release 1.2 (run 24).
 The record check compares a run with the committed ``runs/signoff.csv``. Run 30's ``--record``
 wrote that file with its figures, and the file is committed with this record, because cells,
 area and wire length moved by more than 2% from release 1.2.
+
+Run 31: release check
+=====================
+
+Run 31 is ``signoff run signoff/qdec.toml --release`` on run 30's build from a checkout of 77b9e70
+beside the locked limits, with ``signoff/pending`` empty. It took 17 min 20 s beside CI::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS qdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 is commit 77b9e70.
 
 Not run
 =======

@@ -356,3 +356,14 @@ those of the placed or routed design without taps and fillers.
      - 19,879
      - 80,540
      - 022-release-1.3
+   * - 31
+     - 77b9e70, run 30's build
+     - ``--release``: SIGNOFF PASS
+     - +14.1
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 19,879
+     - 80,540
+     - 022-release-1.3

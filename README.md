@@ -17,15 +17,16 @@ south edge in red, and the M6 and M7 wires in white. `make picture` draws it.
 
 ## Targets and results
 
-The block of run 30 is signed off: `signoff run signoff/qdec.toml --record` on its build ended
-`SIGNOFF PASS qdec: 28 passed`, and every own check and the hand-off views passed (record 22). It
-carries four repairs of release 1.2 that change the laid-out block, so it was laid out anew from
-synthesis: an egress packet of which no word was offered is dropped at a core reset, each domain's
-reset asserts on its own clock edge (only the link reset's port gate falls at once), a check
-listed twice in one half of a generator's list flips sigma twice, and the Gray pointer bits that
-`core_clk` launches are bounded at 588 ps. The figures below are those of run 30 (sign-off command
-1.6d, parasitics extracted by the command) unless the row names another source. `doc/releases.rst`
-lists every release; release 1.2 is commit d17a6d2.
+The current release is 1.3, commit 77b9e70, the block of run 30: `signoff run signoff/qdec.toml
+--record` on its build ended `SIGNOFF PASS qdec: 28 passed`, every own check and the hand-off views
+passed, and run 31, `--release` on the same build from the committed tree, ended `SIGNOFF PASS
+qdec: 29 passed` with nothing pending (record 22). It carries four repairs of release 1.2 that
+change the laid-out block, so it was laid out anew from synthesis: an egress packet of which no
+word was offered is dropped at a core reset, each domain's reset asserts on its own clock edge
+(only the link reset's port gate falls at once), a check listed twice in one half of a generator's
+list flips sigma twice, and the Gray pointer bits that `core_clk` launches are bounded at 588 ps.
+The figures below are those of run 30 (sign-off command 1.6d, parasitics extracted by the command)
+unless the row names another source. `doc/releases.rst` lists every release.
 
 | Target (specification) | Limit | Run 30 | Source |
 |---|---|---|---|
@@ -63,8 +64,7 @@ d17a6d2. Each RTL repair of run 30 has a test that fails before it and passes af
 Closed: the specification, interface datasheet, design review and integration notes in `doc/`;
 the reference model and cases; the RTL at L = 4 with the testbench; the flow from synthesis to GDS
 with the timing ECO stage; the hand-off views; the own checks, each shown to fail on a bad input;
-releases 1.1 and 1.2 signed off with nothing pending; the repaired block of run 30 signed off with
-nothing pending.
+releases 1.1, 1.2 and 1.3 signed off with nothing pending.
 
 Open:
 
@@ -90,8 +90,8 @@ Open:
   shorter than the minimum length can leave a partial reset; such pulses are outside the
   interface and no test covers them.
 - The hand-off views have known limits, listed in the integration notes, section 7.
-- CI (`make test`) took 25 min 50 s on commit 8282b42 (`.ci/run` in a clean clone with an empty
-  HOME, beside a 12-thread layout run), above the 20-minute aim.
+- CI (`make test`) took 23 min 52 s on commit 77b9e70 (`.ci/run` in a clean clone with an empty
+  HOME, beside the release check of run 31), above the 20-minute aim.
 
 ## Build and test
 
@@ -102,7 +102,7 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it, about 26 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, four-state reset check and reset arrival check with their fault cases, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
+| `make test` | the continuous-integration run (`.ci/run` calls it, about 24 minutes, its parts side by side): model self-tests, the lane-count check and its fault case, bench, four-state reset check and reset arrival check with their fault cases, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
