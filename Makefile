@@ -16,7 +16,7 @@ FINAL     := $(RESULTS)/6_final
 FAULT_DIR := $(BUILD)/flow/check_targets
 CHECKS    := $(BUILD)/checks
 
-.PHONY: all test test-parts cases model-check reset-arrival decode-rates schedules lane-count lane-count-fault cell-account sigma-proof integration-figures bench xprop mutants coverage synth floorplan place \
+.PHONY: all test test-parts cases model-check reset-arrival decode-rates schedules lane-count lane-count-fault cell-account sigma-proof icg-models integration-figures bench xprop mutants coverage synth floorplan place \
         cts grt route final layer-check layout-report layer-check-cases layout-report-fault \
         scan-shift scan-shift-placed hold-step hold-classes \
         size early check-targets check-targets-fault check-targets-final picture signoff clean
@@ -104,6 +104,11 @@ reset-arrival:
 # proved by ABC on the RTL and refuted on each fault copy
 sigma-proof:
 	$(PYTHON) scripts/sigma_proof.py --faults --build $(BUILD)/sigma_proof
+
+# The own models of the kit's LVT clock gate (in eco/ and in the Icarus benches)
+# against the kit's RVT cell model, in Icarus, and three faulted copies
+icg-models:
+	$(PYTHON) scripts/icg_models.py --faults --build $(BUILD)/icg_models
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -247,7 +252,7 @@ TEST_JOBS ?= 6
 test:
 	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=target test-parts
 
-test-parts: model-check lane-count lane-count-fault bench xprop reset-arrival sigma-proof mutants coverage place size early check-targets \
+test-parts: model-check lane-count lane-count-fault bench xprop reset-arrival sigma-proof icg-models mutants coverage place size early check-targets \
             check-targets-fault scan-shift-placed layer-check-cases layout-report-fault
 
 # ----------------------------------------------------------------------------
@@ -262,7 +267,7 @@ test-parts: model-check lane-count lane-count-fault bench xprop reset-arrival si
 signoff: final
 	mkdir -p $(BUILD)/signoff $(CHECKS)
 	status=0; \
-	$(MAKE) --no-print-directory -k xprop reset-arrival sigma-proof scan-shift layer-check layout-report check-targets-final \
+	$(MAKE) --no-print-directory -k xprop reset-arrival sigma-proof icg-models scan-shift layer-check layout-report check-targets-final \
 	  > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/qdec || status=1; \
 	wait $$checks || status=1; \
@@ -277,4 +282,4 @@ signoff: final
 include flow/handoff.mk
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/checks $(BUILD)/xprop $(BUILD)/reset_arrival $(BUILD)/sigma_proof $(BUILD)/handoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/checks $(BUILD)/xprop $(BUILD)/reset_arrival $(BUILD)/sigma_proof $(BUILD)/icg_models $(BUILD)/handoff

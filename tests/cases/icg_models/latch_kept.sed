@@ -1,0 +1,2 @@
+# The latch never loads: the statement of its open phase is removed
+s/^      enabled = ENA | SE;$/      ;/

@@ -1,0 +1,2 @@
+# The latch is open while CLK is high
+s/^    if (!CLK) begin$/    if (CLK) begin/

@@ -60,7 +60,8 @@ The release 1.2 ECO is folded into the RTL. Its scripts, patches and sign-off co
 (`eco/`, `flow/eco_stage.mk`, `flow/eco_function.mk`, `flow/function_eco.tcl`,
 `flow/eco_edits.tcl`, `signoff/qdec_eco.toml`, `scripts/eco_affected.tcl`,
 `scripts/eco_untouched.py`) stay in the tree outside the build and CI, and they run at commit
-d17a6d2. The sigma update of release 1.4 is proved against the parity of a half's changed checks
+d17a6d2. Of them, CI reads only the clock gate model `eco/icg_cell.sv`, which `make icg-models`
+compares with the kit's cell. The sigma update of release 1.4 is proved against the parity of a half's changed checks
 (`make sigma-proof`), and the bench's case set `z_twice` covers it on the block (record 23).
 
 Closed: the specification, interface datasheet, design review and integration notes in `doc/`;
@@ -87,8 +88,10 @@ Open:
 - The own checks have known limits: the scan shift check runs without delays in two-state
   Verilator, the four-state reset check reads X as false in RTL `if` statements and does not
   exercise back-pressure, the reset arrival check copies the egress half's wiring (a guard compares
-  it with the RTL's instances, not with new assignments between them), and the track-use figures
-  count one track for each wire.
+  it with the RTL's instances, not with new assignments between them), the clock gate model check
+  compares the own models with the kit's cell in Icarus at zero delay only, while the release 1.2
+  conflict runs (`eco/bench_fault.sh`, outside CI) compile the `eco/` model in Verilator, and the
+  track-use figures count one track for each wire.
 - Design review R36: the order in which the core sees `link_active` and an ingress pointer step
   rests on the crossing bounds, and no simulation with delays covers it. R39: a reset pulse
   shorter than the minimum length can leave a partial reset; such pulses are outside the
@@ -104,12 +107,13 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it, its parts side by side; in a clean clone with an empty HOME, 17 min 14 s on ed1410a with nothing else running, 21 min 3 s on 58c542a beside a layout run): model self-tests, the lane-count check and its fault case, bench, four-state reset check, reset arrival check and sigma proof with their fault cases, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
+| `make test` | the continuous-integration run (`.ci/run` calls it, its parts side by side; in a clean clone with an empty HOME, 17 min 14 s on ed1410a with nothing else running, 21 min 3 s on 58c542a beside a layout run): model self-tests, the lane-count check and its fault case, bench, four-state reset check, reset arrival check, sigma proof and clock gate model check with their fault cases, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
 | `make reset-arrival` | the egress half in Icarus with the core reset reaching part of it 300 ps late, on the RTL and on a copy whose reset asserts from the pin (must fail) |
 | `make sigma-proof` | the flip sequencer's sigma update against the parity of a half's changed checks, proved by ABC, and two faulted copies (must be refuted) |
+| `make icg-models` | the project's own models of the kit's LVT clock gate (`eco/icg_cell.sv` and the copies in the two Icarus benches) against the kit's RVT cell model in Icarus, and three faulted copies of `eco/icg_cell.sv` (must differ) |
 | `make lane-count` | elaboration at L = 4 (must pass) and 3, 5, 6 (must stop) |
 | `make place`, `make final` | the flow through `flow/Makefile` to placement, or to the routed database and GDS, at 12 threads (set in `flow/config.mk`) |
 | `make scan-shift`, `make layer-check`, `make layout-report`, `make check-targets-final` | the own checks on the routed block |
