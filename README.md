@@ -107,7 +107,7 @@ module, GNU make and coreutils. The ASAP7 platform of OpenROAD-flow-scripts is t
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it, its parts side by side; in a clean clone with an empty HOME, 17 min 14 s on ed1410a with nothing else running, 21 min 3 s on 58c542a beside a layout run): model self-tests, the lane-count check and its fault case, bench, four-state reset check, reset arrival check, sigma proof and clock gate model check with their fault cases, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
+| `make test` | the continuous-integration run (`.ci/run` calls it, its parts side by side; in a clean clone with an empty HOME, 19 min 28 s on 1f04594 with nothing else running, 21 min 3 s on 58c542a beside a layout run): model self-tests, the lane-count check and its fault case, bench, four-state reset check, reset arrival check, sigma proof and clock gate model check with their fault cases, mutants, coverage, synthesis to placement, the size check, `signoff run --early` on the placed database, floorplan and scan target checks, scan shift on the placed netlist, and the target, scan, layer, SLVT and clock-gating checks on bad inputs |
 | `make bench` | `signoff run signoff/qdec.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make xprop` | the four-state reset check in Icarus, with its two faulted copies |
